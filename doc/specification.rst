@@ -1,0 +1,440 @@
+Kyoto-GDE specification
+=======================
+
+Kyoto-GDE equalizes the group delay of four analog ports of a transparent
+satellite processor. Each port's channelizer delivers one complex sample per
+cycle of ``clk`` (137.5 MHz), bin by bin, 128 bins to a frame. A three-tap
+complex FIR for each bin, running across frames, is applied in one equalizer
+partition (``kgde_eq``) per port. The top level (``kgde_top``) sweeps pilot
+tones across the bins, stores what the partitions' correlators measure, and
+fits new taps for one bin of one port every 64 cycles while traffic keeps
+flowing. Configuration arrives over a daisy-chained register ring on its own
+clock (``ring_clk``, 25 MHz).
+
+The ports and registers are listed in the interface description
+(``doc/interface.rst``). Integration requirements, such as the channelizer's
+oversampling, are in the integration notes.
+
+Levels, clocks and modes
+------------------------
+
+===================  ==============================================================
+Name                 Description
+===================  ==============================================================
+``kgde_top``         the subsystem: spine logic, four estimate stores, four
+                     partition instances ``u_eq0`` to ``u_eq3``
+``kgde_eq``          the equalizer partition, hardened once and placed four times
+``clk``              sample clock, 7.27 ns in mode ``func``, 40 ns in ``shift``
+``ring_clk``         register ring clock, 40 ns in both modes, asynchronous to
+                     ``clk``, top level only
+``func``             functional mode, ``scan_en`` = 0 and ``scan_mode`` = 0
+``shift``            scan shift, ``scan_en`` = 1 and ``scan_mode`` = 1
+===================  ==============================================================
+
+The partition has one clock. The ring ends at the top, so every partition
+input is synchronous to ``clk``. ``scan_mode`` bypasses the reset
+synchronizers and opens every clock gate so that the tester controls them.
+
+The sizing parameter ``CORRELATORS`` (1 to 3) is set once, in
+``rtl/kgde_params.vh``, and never overridden at an instance. The measured
+cell counts for each setting are recorded in ``runs/``.
+
+Resets
+------
+
+``rst_n`` resets the sample domain and ``ring_rst_n`` the ring domain. Each
+is asserted asynchronously and released through a two-stage synchronizer on
+its own clock at the top. ``rst_n`` must be held low for at least
+4 ``clk`` cycles and 3 ``ring_clk`` cycles (120 ns), and ``ring_rst_n`` for at
+least 4 ``ring_clk`` cycles (160 ns). These lengths clear both synchronizers
+and the handshake flops of the ring node on either side.
+
+A reset of the sample domain alone:
+
+* clears every ``clk`` register, including the partitions, the sweep, the fit
+  queues and the ``clk``-side configuration registers;
+* starts initialization (below), during which no sample, tap write or pilot
+  command is accepted and ``tx*_valid`` stays low;
+* when it ends, makes the ``clk`` side request one full reload of the ring
+  shadow registers, so that the configuration that was written before the
+  reset returns without a new write.
+
+A reset of the ring domain alone:
+
+* clears the ring shadow registers and the ring side of the handshakes, and
+  holds ``ring_out`` and ``ring_frame_out`` low;
+* never loads anything into the ``clk`` domain: while the synchronized
+  ``ring_rst_n`` is low no load is made, and the running configuration stays
+  in use;
+* when it ends, copies the ``clk``-side configuration back into the shadow
+  registers before the node acts on any frame. Frames that arrive during the
+  copy (at most 16 ``ring_clk`` cycles) are passed on unchanged and are not
+  acted on. A later write therefore loads the running values of every
+  register it does not change.
+
+Initialization
+--------------
+
+After ``rst_n`` ends, every partition writes identity taps (h0 = 1, h1 = h2 =
+0) to both tap banks and zeros to the history store, one address a cycle for
+256 cycles, with or without traffic, and only then raises ``sts_ready``. The
+top fills every estimate store word with the nominal response (I = 16384,
+Q = 0) in the same 256 cycles. ``sts_ready`` rises at most 270 ``clk`` cycles
+after ``rst_n`` rises at the pin. Until then samples are dropped, and tap
+writes and pilot commands are ignored.
+
+Number formats
+--------------
+
+==================  =======  ==========================================
+Quantity            Bits     Format
+==================  =======  ==========================================
+sample I, Q         10       signed integer, -512 to 511
+h0 I, Q             10       signed, LSB 2^-8, range -2 to 2 - 2^-8
+h1, h2 I, Q         10       signed, LSB 2^-12, range -1/8 to 1/8 - 2^-12
+pilot I, Q          10       signed integer
+frequency word      16       signed, one LSB is ``clk`` / 65536
+phase               16       unsigned, one LSB is 2 pi / 65536
+estimate I, Q       16       signed, nominal response 16384
+tap word            60       {h2_q, h2_i, h1_q, h1_i, h0_q, h0_i},
+                             h0_i in bits 9:0
+==================  =======  ==========================================
+
+Sine table
+~~~~~~~~~~
+
+The pilot generator and the correlators share one table definition. For an
+index i from 0 to 255, ``COS[i] = round(128 cos(2 pi i / 256))`` and
+``SIN[i] = COS[(i - 64) mod 256]``, with values from -128 to 128. A phase
+``ph`` selects entry ``ph[15:8]``.
+
+Rounding
+~~~~~~~~
+
+Unless stated otherwise, a right shift by k with rounding is
+``(x + 2^(k-1)) >>> k`` (round half up), and saturation to n bits clamps to
+the signed n-bit range.
+
+Equalizer partition
+-------------------
+
+Every partition port is registered at the pin, with no logic between the pin
+and the flop.
+
+Bin sequencer
+~~~~~~~~~~~~~
+
+A valid sample (``rx_valid`` = 1) gets the bin number of a counter that
+counts valid samples modulo 128 and is cleared by the frame marker. A valid
+sample with ``rx_frame`` = 1 is bin 0. A frame error is raised when a marker
+arrives while the count is not 0 (early marker, the count restarts at 0), or
+when the count reaches 0 without a marker (missing or late marker, the sample
+is taken as bin 0). Each frame error gives a one-cycle pulse on
+``sts_frame_error``.
+
+History store
+~~~~~~~~~~~~~
+
+Two two-port 256x32 macros behind one wrapper hold x[n-1] (macro H0) and
+x[n-2] (macro H1) of each bin at the bin's address (addresses 128 to 255 are
+unused and are cleared by initialization). Port A reads when a sample
+arrives and port B writes back x[n] into H0 and the old x[n-1] into H1 two
+cycles later. When a bin returns before its write-back has been made (two
+frame markers close together), the read takes the write data instead, so the
+history is always that of the bin's last two samples and the macros never see
+a read and a write of one address in one cycle. History is kept in sample
+order of arrival, whatever the frame errors.
+
+Tap store
+~~~~~~~~~
+
+Two two-port 256x32 macros (T0 holds tap word bits 29:0, T1 bits 59:30) hold
+an active and a shadow bank. The word for bin b in bank k is at address
+``128 k + b``. A 128-bit register gives each bin's active bank, all 0 after
+reset. The FIR reads the active bank on port A.
+
+A tap write (``tap_wr`` with ``tap_bin`` and the fit in ``tap_data``) is a
+read-modify-write on port B. The active word of the bin is read, each of its
+six coefficients is stepped toward the fit, and the result is written to the
+shadow bank. With d = fit - old and L = ``cfg_leak``:
+
+* d = 0 gives new = old;
+* otherwise the step is ``|d|`` for L = 0 and ``(|d| + 2^(L-1)) >> L`` for
+  L > 0, raised to 1 if it is 0, and new = old + sign(d) x step.
+
+A tap therefore never passes the fit and reaches it exactly after enough
+writes. A bin that has been written since the last frame marker swaps banks
+at the next valid sample with ``rx_frame`` = 1, never in between. A second
+write to the same bin before that marker starts again from the active word
+and replaces the first result. Tap writes are at least 16 cycles apart
+(the fit engine sends at most one every 64 cycles).
+
+FIR
+~~~
+
+For the sample of bin b in frame n,
+y[n] = h0 x[n] + h1 x[n-1] + h2 x[n-2], with complex products:
+
+.. code-block:: text
+
+   acc_i = 16 (h0_i x0_i - h0_q x0_q) + (h1_i x1_i - h1_q x1_q) + (h2_i x2_i - h2_q x2_q)
+   acc_q = 16 (h0_i x0_q + h0_q x0_i) + (h1_i x1_q + h1_q x1_i) + (h2_i x2_q + h2_q x2_i)
+   y_i   = sat10((acc_i + 2048) >>> 12)
+   y_q   = sat10((acc_q + 2048) >>> 12)
+
+With ``cfg_bypass`` = 1 the output is x[n]. The taps are those of the bank
+that is active when the sample is read. ``tx_frame`` is the sample's own
+``rx_frame``. While ``tx_valid`` is low, ``tx_frame``, ``tx_i`` and ``tx_q``
+hold their last values.
+
+Pilot correlators
+~~~~~~~~~~~~~~~~~
+
+The partition holds ``CORRELATORS`` correlators. ``pref_load`` loads
+``pref_freq`` into correlator ``pref_sel`` (a value of ``pref_sel`` at or
+above ``CORRELATORS`` is ignored) and derives its bin,
+``(pref_freq + 16448) >> 8`` taken modulo 128. ``pref_start`` arms every
+loaded correlator, and ``pref_abort`` ends every armed dwell with no estimate.
+
+Each armed correlator runs its own copy of the spine oscillator. Let the
+pilot pins hold sample 0 of the dwell in cycle c0 (the cycle in which the
+port's ``pilot_on`` rises), and let A = ``cfg_loop_delay`` (16 to 1023). For a
+frame marker that is at the port's ``rx_frame`` pin in cycle c, with
+c >= c0 + A, the reference phase is ``ph = (c - c0 - A) x freq`` modulo 2^16,
+and the reference is r = ``COS[ph[15:8]] + j SIN[ph[15:8]]``. The first two
+markers at or after cycle c0 + A are settling frames, which give the
+channelizer's window time to fill with the new tone. From the third such
+marker on, the sample of the correlator's bin in each frame is multiplied by
+the conjugate reference of its own frame and accumulated:
+
+.. code-block:: text
+
+   acc_i += x_i r_i + x_q r_q
+   acc_q += x_q r_i - x_i r_q
+
+After exactly 2^D samples of its bin, D = max(``cfg_dwell``, 1), the
+correlator sends ``est_i = sat16((acc_i + 2^(D-1)) >>> D)`` and ``est_q``
+alike, with ``est_sel`` its index and ``est_error`` = 1 if a frame error was
+raised between the first settling marker and its last accumulated sample.
+It is then idle until loaded and started again. With a unity loop (the
+pilot returned unchanged into the bin) the estimate is the nominal 16384.
+
+The correlator's oscillator and loop-delay count run on a clock that is
+enabled from ``pref_start`` until the dwell ends or is aborted, so a gap in
+traffic never stops the reference. The accumulator runs on the partition's
+gated clock, since it changes only with a valid sample. When several
+correlators finish in one cycle, the lowest index is sent first and the rest
+follow on the next cycles.
+
+Clock gate
+~~~~~~~~~~
+
+One clock gate next to the ``clk`` pin feeds everything but the input port
+flops, the idle detector, the tap-bus and pilot-reference port flops and the
+correlators' oscillators. It opens for initialization, a valid sample, a tap
+write or a pilot-reference command, and closes once the pipeline and any
+write have drained. An armed dwell alone does not hold it open.
+
+Datapath pipeline
+~~~~~~~~~~~~~~~~~
+
+Counted in ``clk`` edges from the top's input register (edge 0). The macros'
+read data appear 5.3 ns after the clock at the slow corner, so each read is
+captured in a register at the macro's pins and nothing else shares that
+cycle.
+
+====  =======================================================
+Edge  Stage
+====  =======================================================
+0     top input register, at the west edge
+1     partition input register
+2     history and tap addresses latched by the macros
+3     read data captured at the macro pins
+4, 5  products, as two stages of partial-product reduction
+6     sum of the six products for I and for Q
+7     round and saturate, partition output register
+8     top output register, at the east edge
+====  =======================================================
+
+A sample at the ``rx`` pins before edge k is at the ``tx`` pins after edge
+k + 8, on every port, with any taps and in bypass.
+
+Top level
+---------
+
+Point positions
+~~~~~~~~~~~~~~~
+
+Bins are spaced at clk / 256, half their own sample rate, and bin b is
+centred on (b - 64) clk / 256. Each bin has two measurement points, point 0
+a quarter of the bin spacing below the centre and point 1 a quarter above:
+
+.. code-block:: text
+
+   k    = 2 b + p                      (point index, 0 to 255)
+   freq = 256 (b - 64) - 64 + 128 p    (frequency word)
+
+The 256 points are evenly spaced at clk / 512, so the upper edge of bin b
+lies midway between point (b, 1) and point (b + 1, 0).
+
+Sweep order and dwells
+~~~~~~~~~~~~~~~~~~~~~~
+
+A dwell measures ``CORRELATORS`` points of one parity in adjacent bins. With
+C = ``CORRELATORS`` and G = ceil(128 / C), dwell j (0 to 2G - 1) has group
+g = j >> 1 and parity p = j & 1, and measures points (b, p) for
+b = C g to min(C g + C, 128) - 1, with correlator i taking bin C g + i. A
+sweep is 256 dwells at C = 1, 128 at 2 and 86 at 3.
+
+Tones in one dwell are one bin spacing apart, so in each frame their relative
+phase turns by pi, and over an even number of frames each cancels from the
+others' estimates. The shortest dwell is therefore two frames
+(``cfg_dwell`` = 1).
+
+Sweep sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer runs while ``SWEEP_CFG.run`` is 1. A sweep starts with every
+port whose ``PORT_CFG.enable`` is 1 and whose partition is ready. For each
+dwell it:
+
+1. loads the dwell's points into the spine oscillators and, with
+   ``pref_load``, into correlators 0 to C - 1 of every partition;
+2. waits until no taking-part port's fit queue is full;
+3. raises ``pref_start`` to each port taking part, restarts the oscillators
+   at phase zero, and sends the pilot with ``pilot_on`` high for those ports;
+4. waits for one estimate from each correlator of each such port, or for the
+   timeout (``SWEEP_CFG.timeout`` x 128 cycles from ``pref_start``).
+
+An estimate without ``est_error`` is written to the port's store at
+``2 b + p``. A port with an estimate carrying ``est_error`` repeats the dwell
+alone (others wait). After ``SWEEP_CFG.tries`` tries with an error, or on a
+timeout, the port is sent ``pref_abort`` and is dropped for the rest of the
+sweep, and its remaining points are left for the next sweep, so one faulty
+port never stops the others. After a ``pref_abort`` the sequencer ignores
+that port's estimates for 16 cycles and loads the next points only after
+them, so an estimate that crossed the abort is never stored as the next
+dwell's. The pilot outputs are zero and ``pilot_on`` low between dwells and
+while no sweep runs.
+
+Pilot generator
+~~~~~~~~~~~~~~~
+
+C oscillators at the sample rate, each a 16-bit phase accumulator that
+starts at zero on the dwell's start and adds its point's frequency word every
+cycle. Sample n of a dwell is
+``pilot_i = sum over i of COS[(n freq_i)[15:8]]`` and ``pilot_q`` alike with
+``SIN``, which never exceeds 384 in size.
+
+Estimate stores
+~~~~~~~~~~~~~~~
+
+One single-port 256x32 macro per port, address ``2 b + p``, I in bits 15:0
+and Q in bits 31:16, filled with the nominal response by initialization.
+Estimate writes, fit reads and ring reads meet here. An estimate write takes
+the cycle, then a fit read, then a ring read. A read in the cycle after a
+write to its address returns the new word.
+
+Fit engine
+~~~~~~~~~~
+
+Bin b of port p is queued once its own points and point (b + 1, 0) have been
+written in the current sweep (bin 127 needs only its own points). Each port
+has a queue of 4 bins. A fit starts at most every 64 cycles, and a
+round-robin arbiter, whose pointer moves to the port after the granted one,
+picks the port. A port with a queued bin is therefore served within four
+fits. The fit reads P0 = (b, 0), P1 = (b, 1), L = (b - 1, 1) and U = (b + 1, 0)
+from the port's store, with P0 standing in for L at bin 0 and P1 for U at bin
+127. It then computes, in integers:
+
+.. code-block:: text
+
+   S_lo = L + P0,  S_c = P0 + P1,  S_hi = P1 + U          (17-bit complex sums)
+   for each S: M = S_i^2 + S_q^2
+               v_i =  sign(S_i) min(131071, floor((2^30 |S_i| + M) / (2 M)))
+               v_q = -sign(S_q) min(131071, floor((2^30 |S_q| + M) / (2 M)))
+               (M = 0 gives v = 131071 + j0)
+   D  = v_hi - v_lo
+   G1 = (-D_q) + j D_i
+   A2 = v_hi + v_lo
+   B2 = 2 v_c - G1
+   H0 = A2 + B2,   H2 = B2 - A2,   H1 = 2 s G1,   s = +1 for even b, -1 for odd b
+   h0 = sat10((H0 + 128) >>> 8),  h1 = sat10((H1 + 8) >>> 4),  h2 = sat10((H2 + 8) >>> 4)
+
+v is the inverse of the response S / 2 relative to the nominal, with LSB
+2^-14. The bin's FIR then meets v_c at the bin centre and the interpolated
+inverses v_lo and v_hi at its lower and upper edges; both bins that share an
+edge use the same two points there, so the equalized response is continuous
+across it. Because the channelizer keeps each bin's absolute phase, a bin
+with odd b has its centre at pi per frame, which the sign s allows for. With
+every estimate nominal the fit is h0 = 256 (1.0) and h1 = h2 = 0. The result
+is sent to the port's partition as a tap write with ``tap_bin`` = b.
+
+Between fits the taps of a bin are a sum of three terms that each meet one
+condition exactly, so the remaining error is that of the interpolation
+itself: the edge inverse is the inverse of the mean of two points a quarter
+bin on either side, which for a smooth response differs from the true edge
+inverse by a second-order term, and the tap rounding adds at most half an
+LSB of each tap.
+
+Register ring node
+~~~~~~~~~~~~~~~~~~
+
+The ring protocol and register map are in the interface description. Writes
+go to ring-domain shadow registers, and each write ends with a toggle
+handshake that loads every shadow register into its ``clk``-domain register
+together. Reads fetch the ``clk``-domain value through a second handshake.
+
+Clock gates
+~~~~~~~~~~~
+
+The fit engine, the pilot generator and each port's input and output
+registers are behind clock gates, so that an idle subsystem clocks little
+beyond its trunk.
+
+Floorplan and clocking
+----------------------
+
+The partition is a 1.6:1 rectangle at 52% utilization, counting cells and
+macros. Its four macros stand in one column against the north edge, pins
+down: from the north, H0 (R0), a 50 um channel, H1 (MX), T0 (R0), a 50 um
+channel and T1 (MX). The input registers and the bin sequencer are west of
+the column, the FIR east of it, and the correlators, the tap
+read-modify-write and the south interface in the band below it. Metal1 to
+Metal5 carry signals, with Metal5 and TopMetal1 for the grid, Metal5 straps
+across the macros' Metal4 supply pins, and supply pins on TopMetal1.
+
+The top places two partitions above a horizontal spine (R0) and two below it
+(MX), so that every partition's south edge faces the spine. Port 0 is
+north-west, 1 north-east, 2 south-west and 3 south-east. The channel between
+the two columns is 40 um. The four estimate stores stand on the spine's long
+sides, pins inward. The input registers are at the spine's west end, the
+output and pilot registers at its east end, and the fit engine, sweep
+sequencer, pilot generator and ring node in the centre. Signals use Metal1 to
+TopMetal1 outside the partitions, and power uses TopMetal1 and TopMetal2.
+
+``clk`` enters at the west edge and runs along the spine to a root at the die
+centre, and from there to the four partition clock pins. The partition's
+clock gate adds insertion delay behind its pin, so the top's tree drives each
+partition pin early by the latency that the partition's timing view gives.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each boundary path is one cycle from a flop to a flop. Budgets count from the
+mean clock arrival at the registers, and the port registers stay within
+500 ps of that mean. The first split gives the partition 2 ns at each
+boundary and the top the remaining 5.27 ns. After the first flat run with
+extracted parasitics of both levels, the budgets are set once more from its
+slacks, and each changed budget is recorded with the slack that drove it.
+
+Design for test
+---------------
+
+Every flop is a scan flop. Chains hold at most 400 flops each and one clock
+each. The partition has 6 chains (``scan_in[5:0]``, ``scan_out[5:0]``). The
+top has 31: chains 0 to 23 run through the partitions (chain 6p + c is chain
+c of ``u_eq<p>``), chains 24 to 29 hold the top's ``clk`` flops and chain 30
+its ``ring_clk`` flops. No chain ends on a synchronizer's first stage. The
+SRAMs' built-in self-test pins are tied off inactive, and their ``*_DLY``
+pins are tied to 1.
