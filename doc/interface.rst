@@ -21,6 +21,10 @@ Port                         Dir    Width      Clock       Description
 ``tx<p>_i``, ``tx<p>_q``     out    10 each    clk         port p equalized sample
 ``pilot_i``, ``pilot_q``     out    10 each    clk         pilot to the injection DACs
 ``pilot_on``                 out    4          clk         pilot injected into port p
+``fit_start``                out    1          clk         one-cycle pulse as a fit is granted
+``fit_port``                 out    2          clk         port of the granted fit
+``fit_bin``                  out    7          clk         bin of the granted fit
+``fit_queued``               out    4          clk         one-cycle pulse as port p's queue takes a bin
 ``ring_clk``                 in     1                      ring clock
 ``ring_rst_n``               in     1          async       ring-domain reset
 ``ring_in``                  in     1          ring_clk    ring serial data
@@ -32,6 +36,11 @@ Port                         Dir    Width      Clock       Description
 ``scan_in``                  in     31         clk, ring   chain inputs
 ``scan_out``                 out    31         clk, ring   chain outputs
 ===========================  =====  =========  ==========  ===================================================
+
+The fit trace (``fit_*``) lets integration tests see the fit engine's
+arbitration. ``fit_queued`` pulses in the cycle after a bin enters a queue,
+and ``fit_start`` with ``fit_port`` and ``fit_bin`` in the cycle after the
+arbiter grants a fit. Between pulses ``fit_port`` and ``fit_bin`` hold.
 
 Partition ``kgde_eq``
 ---------------------
@@ -73,7 +82,11 @@ Every input but ``clk`` and ``rst_n`` is registered at its pin, and every
 output comes straight from a register. The top drives ``tap_bin``,
 ``tap_data``, ``pref_load``, ``pref_sel`` and ``pref_freq`` to all four
 partitions from one set of registers, and ``tap_wr``, ``pref_start`` and
-``pref_abort`` to each partition from its own. A partition with
+``pref_abort`` to each partition from its own. A sample at the top's ``rx``
+pins in cycle c is at the partition's ``rx`` pins in cycle c + 1. The top
+raises a partition's ``pref_start`` at its pin in cycle c0 - 2, two cycles
+before the pilot pins carry sample 0 of the dwell (c0 is the cycle in which
+``pilot_on`` rises). A partition with
 ``cfg_enable`` = 0 ignores tap writes and pilot commands. Nothing is accepted
 while ``sts_ready`` is low.
 
