@@ -1,0 +1,152 @@
+// Equalizer three-tap FIR
+module kgde_eq_fir (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        accept,
+    input  wire        frame,
+    input  wire        bypass,
+    input  wire [19:0] sample_s3,
+    input  wire [19:0] previous_s3,
+    input  wire [19:0] older_s3,
+    input  wire [59:0] taps_s3,
+    output wire        busy,
+    output reg         tx_valid,
+    output reg         tx_frame,
+    output reg  [9:0]  tx_i,
+    output reg  [9:0]  tx_q
+);
+
+    integer k;
+
+    // Sample control
+    reg        valid_s2;
+    reg        valid_s3;
+    reg        valid_s4;
+    reg        valid_s5;
+    reg        valid_s6;
+    reg        frame_s2;
+    reg        frame_s3;
+    reg        frame_s4;
+    reg        frame_s5;
+    reg        frame_s6;
+    reg        bypass_s2;
+    reg        bypass_s3;
+    reg        bypass_s4;
+    reg        bypass_s5;
+    reg        bypass_s6;
+    reg [19:0] sample_s4;
+    reg [19:0] sample_s5;
+    reg [19:0] sample_s6;
+
+    // Half products: index 4 t + {0 ii, 1 qq, 2 iq, 3 qi}, low and high five sample bits
+    reg signed [14:0] low_s4 [0:11];
+    reg signed [14:0] high_s4 [0:11];
+    reg signed [20:0] real_s5 [0:2];
+    reg signed [20:0] imag_s5 [0:2];
+    reg signed [26:0] sum_i_s6;
+    reg signed [26:0] sum_q_s6;
+
+    wire [59:0] x_s3 = {older_s3, previous_s3, sample_s3};
+
+    // Split each product on the sample bits
+    reg signed [9:0]  coefficient [0:11];
+    reg signed [9:0]  operand [0:11];
+    reg signed [14:0] low [0:11];
+    reg signed [14:0] high [0:11];
+
+    always @(*) begin
+        for (k = 0; k < 3; k = k + 1) begin
+            coefficient[4*k] = taps_s3[20*k +: 10];
+            operand[4*k] = x_s3[20*k +: 10];
+            coefficient[4*k+1] = taps_s3[20*k+10 +: 10];
+            operand[4*k+1] = x_s3[20*k+10 +: 10];
+            coefficient[4*k+2] = taps_s3[20*k +: 10];
+            operand[4*k+2] = x_s3[20*k+10 +: 10];
+            coefficient[4*k+3] = taps_s3[20*k+10 +: 10];
+            operand[4*k+3] = x_s3[20*k +: 10];
+        end
+        for (k = 0; k < 12; k = k + 1) begin
+            low[k] = coefficient[k] * $signed({1'b0, operand[k][4:0]});
+            high[k] = coefficient[k] * $signed(operand[k][9:5]);
+        end
+    end
+
+    // Complete each product and form the complex terms
+    reg signed [20:0] product [0:11];
+    reg signed [20:0] real_term [0:2];
+    reg signed [20:0] imag_term [0:2];
+
+    always @(*) begin
+        for (k = 0; k < 12; k = k + 1)
+            product[k] = low_s4[k] + (high_s4[k] <<< 5);
+        for (k = 0; k < 3; k = k + 1) begin
+            real_term[k] = product[4*k] - product[4*k+1];
+            imag_term[k] = product[4*k+2] + product[4*k+3];
+        end
+    end
+
+    // Sum the taps with the rounding offset
+    wire signed [26:0] sum_i = (real_s5[0] <<< 4) + real_s5[1] + real_s5[2] + 27'sd2048;
+    wire signed [26:0] sum_q = (imag_s5[0] <<< 4) + imag_s5[1] + imag_s5[2] + 27'sd2048;
+
+    // Saturate to ten bits
+    wire signed [14:0] shifted_i = sum_i_s6[26:12];
+    wire signed [14:0] shifted_q = sum_q_s6[26:12];
+    wire [9:0] saturated_i = (shifted_i > 15'sd511) ? 10'h1ff : (shifted_i < -15'sd512) ? 10'h200 : shifted_i[9:0];
+    wire [9:0] saturated_q = (shifted_q > 15'sd511) ? 10'h1ff : (shifted_q < -15'sd512) ? 10'h200 : shifted_q[9:0];
+
+    assign busy = valid_s2 | valid_s3 | valid_s4 | valid_s5 | valid_s6 | tx_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_s2 <= 1'b0;
+            valid_s3 <= 1'b0;
+            valid_s4 <= 1'b0;
+            valid_s5 <= 1'b0;
+            valid_s6 <= 1'b0;
+            tx_valid <= 1'b0;
+            tx_frame <= 1'b0;
+            tx_i <= 10'd0;
+            tx_q <= 10'd0;
+        end else begin
+            valid_s2 <= accept;
+            valid_s3 <= valid_s2;
+            valid_s4 <= valid_s3;
+            valid_s5 <= valid_s4;
+            valid_s6 <= valid_s5;
+            tx_valid <= valid_s6;
+            if (valid_s6) begin
+                tx_frame <= frame_s6;
+                tx_i <= bypass_s6 ? sample_s6[9:0] : saturated_i;
+                tx_q <= bypass_s6 ? sample_s6[19:10] : saturated_q;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        frame_s2 <= frame;
+        bypass_s2 <= bypass;
+        frame_s3 <= frame_s2;
+        bypass_s3 <= bypass_s2;
+        frame_s4 <= frame_s3;
+        bypass_s4 <= bypass_s3;
+        sample_s4 <= sample_s3;
+        for (k = 0; k < 12; k = k + 1) begin
+            low_s4[k] <= low[k];
+            high_s4[k] <= high[k];
+        end
+        frame_s5 <= frame_s4;
+        bypass_s5 <= bypass_s4;
+        sample_s5 <= sample_s4;
+        for (k = 0; k < 3; k = k + 1) begin
+            real_s5[k] <= real_term[k];
+            imag_s5[k] <= imag_term[k];
+        end
+        frame_s6 <= frame_s5;
+        bypass_s6 <= bypass_s5;
+        sample_s6 <= sample_s5;
+        sum_i_s6 <= sum_i;
+        sum_q_s6 <= sum_q;
+    end
+
+endmodule

@@ -1,0 +1,36 @@
+// Equalizer bin sequencer
+module kgde_eq_sequencer (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       ready,
+    input  wire       in_valid,
+    input  wire       in_frame,
+    output wire       accept,
+    output wire       marker,
+    output wire [6:0] bin,
+    output wire       frame_error,
+    output reg        sts_frame_error
+);
+
+    reg [6:0] count;
+
+    // Number the accepted sample
+    assign accept = in_valid & ready;
+    assign marker = accept & in_frame;
+    assign bin = in_frame ? 7'd0 : count;
+
+    // Flag an early marker or a missing one
+    assign frame_error = accept & (in_frame ? (count != 7'd0) : (count == 7'd0));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= 7'd0;
+            sts_frame_error <= 1'b0;
+        end else begin
+            sts_frame_error <= frame_error;
+            if (accept)
+                count <= bin + 7'd1;
+        end
+    end
+
+endmodule

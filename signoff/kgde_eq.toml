@@ -1,0 +1,34 @@
+include = "signoff/kgde_eq.limits.toml"
+design = "designs/kgde_eq.json"
+patience = 3
+
+[files]
+synth = "build/kgde_eq/synth.v"
+odb = "build/kgde_eq/final.odb"
+gds = "build/kgde_eq/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/kgde_eq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/kgde_eq_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Partition boundary: 2 ns of each cycle inside the partition
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.27]
+output_ns = [0.0, 5.27]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"

@@ -1,0 +1,45 @@
+include = "signoff/kgde_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/kgde_top/synth.v"
+odb = "build/kgde_top/final.odb"
+gds = "build/kgde_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/kgde_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/kgde_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "kgde_eq"
+lef = "build/kgde_eq/abstract/kgde_eq.lef"
+gds = "build/kgde_eq/final.gds"
+lib = { slow = "build/kgde_eq/abstract/kgde_eq_slow.lib", typical = "build/kgde_eq/abstract/kgde_eq_typ.lib", fast = "build/kgde_eq/abstract/kgde_eq_fast.lib" }
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released by two-stage synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
