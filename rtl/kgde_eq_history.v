@@ -7,13 +7,13 @@ module kgde_eq_history (
     input  wire        accept,
     input  wire [6:0]  bin,
     input  wire [19:0] sample,
-    output reg  [19:0] sample_s2,
     output reg  [19:0] sample_s3,
     output wire [19:0] previous_s3,
     output wire [19:0] older_s3
 );
 
     reg        valid_s2;
+    reg [19:0] sample_s2;
     reg        valid_s3;
     reg [6:0]  bin_s2;
     reg [6:0]  bin_s3;

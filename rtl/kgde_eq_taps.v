@@ -12,8 +12,7 @@ module kgde_eq_taps (
     input  wire [59:0] write_data,
     input  wire [3:0]  leak,
     output wire [59:0] taps_s3,
-    output wire        busy,
-    output wire        overflow
+    output wire        busy
 );
 
     localparam DEPTH = 4;
@@ -112,6 +111,7 @@ module kgde_eq_taps (
     wire       read_enable = accept | idle_issue;
 
     // Drop an operation whose bank a marker flips or whose fit is replaced
+    wire       overflow = write_request & ~write_match & ~free_hit;
     wire       store = write_request & ~overflow;
     wire       replace = write_request & write_match;
     wire       kill_s2 = op_valid_s2 & ((marker & op_pending_s2) | (replace & write_match_entry == op_entry_s2));
@@ -120,7 +120,6 @@ module kgde_eq_taps (
     wire       kill_s5 = op_valid_s5 & ((marker & op_pending_s5) | (replace & write_match_entry == op_entry_s5));
     wire       complete = op_valid_s5 & ~kill_s5;
 
-    assign overflow = write_request & ~write_match & ~free_hit;
 
     // Initialize to identity taps, then write the stepped word to the shadow bank
     wire       write_enable = init_write | complete;

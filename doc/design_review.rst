@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second reading of the plan followed. Each
+row gives a failing case that was shown, its severity, the fix that the
+specification now carries (or why there is none), and the testbench run or
+flow run that covers it. Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With h1 as the main tap and bypass passing x[n-1], a sample left 136
+       cycles after it entered, against the limit of 10.
+     - serious
+     - h0 is the main tap, identity is h0 = 1, and bypass passes x[n]. The
+       latency is 8 cycles whatever the taps.
+     - ``+test=workload`` (latency and spread figures with identity and
+       fitted taps), ``+test=review`` (bypass)
+   * - R2
+     - A correlator reference that started at its port's first frame marker
+       after the start command put a port- and dwell-dependent phase error of
+       up to 2.45 rad between two points half a bin apart.
+     - serious
+     - The oscillators restart at phase zero on ``pref_start``. Each
+       correlator keeps its own copy, delayed by ``cfg_loop_delay``, takes the
+       reference at each frame marker and accumulates after the loop delay.
+     - ``+test=workload`` (estimates against the loop model, ports at
+       different frame alignments, repeated sweeps)
+   * - R3
+     - A truncated leak step left a tap up to 2^leak - 1 LSB short of the fit,
+       and never moved it at a large leak.
+     - serious
+     - The step is rounded to nearest and is at least one LSB while the tap
+       and the fit differ.
+     - ``+test=review`` (one fit written repeatedly at every ``cfg_leak``)
+   * - R4
+     - With the partition clock gate closed, initialization never ran and
+       pilot commands and tap writes reached gated flops and were lost.
+     - serious
+     - Pilot-reference and tap-bus port flops are on the free clock, and the
+       gate opens for initialization and pending commands.
+     - ``+test=reset`` (ready with no traffic), ``+test=review`` (commands
+       after a long gap)
+   * - R5
+     - A dwell on a port whose traffic had stopped waited for markers that
+       never came, stalling every port and holding every clock gate open.
+     - serious
+     - The sequencer times a port out and sends ``pref_abort``. Correlator
+       state holds between samples, so an armed dwell needs no clock.
+     - ``+test=faults`` (one port stops mid-dwell), ``+test=idle`` (idle
+       from mid-sweep), idle power figure
+   * - R6
+     - A reset of one domain alone loaded reset values into the other, or
+       not, depending on the number of writes made before it.
+     - serious
+     - No load during the synchronized ring reset, toggles realigned without
+       a load, and one full reload when ``rst_n`` ends.
+     - ``+test=reset``, ``+test=reset_cdc`` (each reset at its minimum
+       length in each cycle of a transfer)
+   * - R7
+     - A frame marker off the count gave a correlator one sample scaled as
+       two, and two markers in a row made a history read meet its own write.
+     - serious
+     - Exactly 2^D samples are accumulated, a frame error sets ``est_error``
+       and the dwell is repeated, and history reads take in-flight write
+       data.
+     - ``+test=frames``
+   * - R8
+     - Uninitialized estimate stores let the first fit of bin 0 read
+       power-up words of its neighbours.
+     - serious
+     - The stores are filled with the nominal response after reset, and a
+       bin is queued only when its own points and its upper neighbour's
+       lower point of the current sweep are written.
+     - ``+test=reset`` (stores read back as nominal), ``+test=workload``
+       (first sweep against the model)
+   * - R9
+     - With bins spaced at their own sample rate, a bin's two edges were one
+       frequency of its FIR, and continuity with both neighbours was four
+       conditions on three taps.
+     - serious
+     - The channelizer is twice oversampled, so the edges are distinct, and
+       each edge is set from the two points nearest to it, shared by both
+       bins.
+     - model checks, ``+test=workload`` (edge continuity of the fitted
+       taps), integration notes
+   * - R10
+     - Two tones in one bin cancel only over an even number of frames, so a
+       one-frame dwell left each estimate with the other tone at full size.
+     - minor
+     - ``cfg_dwell`` is at least 1, and the tones of a dwell are one bin
+       spacing apart.
+     - ``+test=review`` (shortest dwell with the dwell's tones in one bin),
+       model checks
+   * - R11
+     - Four chains of 400 flops cannot hold the partition's flops.
+     - minor
+     - At most 400 flops a chain, six chains in the partition.
+     - scan shift simulation, floorplan and scan check in CI
+   * - R12
+     - The east-edge registers seemed to leave too little of the 3.6 ns pilot
+       budget.
+     - not a fault
+     - Budgets count from the mean clock arrival, and port registers stay
+       within 500 ps of it.
+     - sign-off timing in ``func`` at the slow corner
+   * - R13
+     - A 2.3 ns partition share seemed too small for the gated insertion
+       delay.
+     - not a fault
+     - Same basis as R12. The first split gives 2 ns to the partition.
+     - partition sign-off, flat run and the one rebudget
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A port with no valid samples when its dwell starts closes the
+       partition clock gate, which stopped the correlator's copy of the
+       oscillator. When traffic resumed, the reference lagged by the gap and
+       the estimate carried a false phase with ``est_error`` low.
+     - serious
+     - The oscillators and loop-delay counts run on a clock that is enabled
+       from ``pref_start`` to the end of the dwell. Nothing else changes, and
+       idle power is unaffected because no dwell is armed with pilots off.
+     - ``+test=review`` (gap of over 256 cycles before traffic, estimate
+       against the model)
+   * - S2
+     - After a ring reset alone, the first write loaded the shadow
+       registers, still at their reset values, into every ``clk``-domain
+       register.
+     - serious
+     - When the ring reset ends, the node copies the ``clk``-side
+       configuration back into the shadow registers before it acts on a
+       frame.
+     - ``+test=reset`` (ring reset, one write, every register checked)
+   * - S3
+     - A port with a frame error in every dwell repeated the dwell forever,
+       so no other port got new estimates.
+     - serious
+     - A dwell is tried at most ``SWEEP_CFG.tries`` times. The port is then
+       aborted and dropped for the rest of the sweep, and the others go on.
+     - ``+test=frames`` (marker every 127 samples on one port)
+   * - S4
+     - The first frame after the loop delay still held the previous tone in
+       the channelizer's window, which biased short dwells by a few percent
+       with no error flag.
+     - serious
+     - The first two markers after the loop delay are settling frames, and
+       accumulation starts at the third. The phase reference is unchanged.
+     - ``+test=review`` (channelizer model with a two-frame window), model
+       check
+   * - S5
+     - An estimate that crossed ``pref_abort`` could be stored at the next
+       dwell's address, since it carries no bin number.
+     - serious
+     - After an abort, the sequencer ignores that port's estimates for 16
+       cycles, longer than the round trip, and loads the next points only
+       after them.
+     - ``+test=faults`` (dwell that ends as the timeout expires)
