@@ -22,8 +22,8 @@ START_LEAD = 2
 RX_PIN_DELAY = 1
 
 # Model conventions where the specification gives no cycle count
-FRAME_ERROR_LATENCY = 3
-ESTIMATE_LATENCY = 8
+FRAME_ERROR_LATENCY = 2
+ESTIMATE_LATENCY = 9
 TAP_WRITE_LATENCY = 4
 HISTORY_WRITE_DELAY = 2
 
@@ -355,6 +355,7 @@ class Correlator:
         self.products = []
 
     def load(self, freq):
+        # Ignore a load into an armed correlator; the sweep loads only between dwells.
         if self.armed:
             return
         self.freq = to_signed(freq, 16)
@@ -366,6 +367,9 @@ class Correlator:
             return
         self.armed = True
         self.dwell = max(dwell, 1)
+
+        # Count the phase at this partition's pins: pilot_on rises two cycles after pref_start,
+        # and a marker reaches this pin one cycle after the top's rx pin.
         self.origin = cycle + START_LEAD + RX_PIN_DELAY + loop_delay
         self.markers = 0
         self.reference = (0, 0)
@@ -501,7 +505,8 @@ class Partition:
             self.history[b] = list(words)
 
     def _sample(self, cycle, frame, x):
-        error = False
+        # Take a sample without a marker at count 0 as a frame error, also straight after reset,
+        # since the counter cannot tell its reset value from a wrap.
         if frame:
             error = self.count != 0
             bin_number = 0
@@ -576,6 +581,8 @@ class Partition:
 
             if enable and tap_wr:
                 self.tap_writes.append((cycle + TAP_WRITE_LATENCY, tap_bin & 127, tap_data))
+
+            # Make due writes after the sample, so that a marker in the same cycle misses them
             self._make_tap_writes(cycle)
         self.cycle += 1
         return out
@@ -592,9 +599,13 @@ class Channelizer:
         else:
             weights = np.ones(length)
         centre = length // 2
+
+        # Scale for unit gain at the quarter-bin points, so that a unity loop reads 16384
         point_gain = np.sum(weights * np.cos(2.0 * np.pi * (k - centre) / 1024.0))
         self.length = length
         self.weights = weights / point_gain
+
+        # Refer every bin to the window centre, so that all bins keep the absolute phase of cycle t - 128
         centres = (np.arange(BINS) - 64) / 256.0
         self.matrix = self.weights[:, None] * np.exp(2j * np.pi * np.outer(k - centre, centres))
 
@@ -632,6 +643,8 @@ class LoopBench:
     def loop_signal(self, freqs, c0, first_cycle, last_cycle):
         count = last_cycle - first_cycle + 1
         signal = np.zeros(count, dtype=complex)
+
+        # Delay by the analog part only; the channelizer's window centre adds the other 128 cycles
         start = c0 + self.analog_delay
         if start > last_cycle:
             return signal

@@ -196,6 +196,22 @@ def test_pipeline_latency():
            % (m.TX_LATENCY, m.TX_LATENCY + 2))
 
 
+def test_initialization():
+    partition = m.Partition(1, init_cycles=m.INIT_CYCLES)
+    ready = None
+    valid = 0
+    for n in range(m.INIT_CYCLES + 20):
+        out = partition.step(rx_valid=1, rx_frame=int(n % 128 == 0), rx_i=50,
+                             tap_wr=int(n == 10), tap_bin=3, tap_data=0)
+        valid += out.tx_valid
+        if out.sts_ready and ready is None:
+            ready = n
+    check(ready == m.INIT_CYCLES, "sts_ready at cycle %r" % ready)
+    check(valid == 20 - m.TX_LATENCY, "samples during initialization were not dropped")
+    check(all(partition.banks[k][b] == m.IDENTITY_WORD for k in range(2) for b in range(128)),
+          "tap write during initialization accepted")
+
+
 def test_bin_sequencer():
     partition = m.Partition(1)
     frames = [1] + [0] * 127 + [0] + [0] * 127 + [1] + [0] * 9 + [1] + [0] * 20
@@ -315,8 +331,9 @@ def test_pilot_limit():
 
 
 def test_queueing():
+    progress = m.SweepProgress()
     for c in (1, 2, 3):
-        progress = m.SweepProgress()
+        progress.start()
         order = []
         per_dwell = []
         for dwell in m.sweep_order(c):
@@ -341,6 +358,10 @@ def test_arbiter():
         if grant:
             grants.append((cycle,) + grant)
     expected = [(0, 0, 1), (64, 2, 7), (128, 3, 9), (192, 0, 2), (256, 3, 10), (320, 3, 11)]
+    check(not scheduler.full(3), "queue empty after its fits")
+    for b in range(m.QUEUE_DEPTH):
+        scheduler.push(1, b)
+    check(scheduler.full(1), "queue of four bins is full")
     check(grants == expected, "grant order %r" % grants)
     arbiter = m.RoundRobinArbiter()
     sequence = [arbiter.grant([1, 1, 1, 1]) for _ in range(6)]
@@ -476,6 +497,14 @@ def test_equalization_loop():
            % (max(jumps), min(bounds), max(bounds)))
     check(all(j <= bound for j, bound in zip(jumps, bounds)), "R9 edge step exceeds the bound")
 
+    # Flip s on odd bins to show the phase convention matters
+    flipped = []
+    for b in range(1, 128, 2):
+        wrong = taps[b][:2] + tuple(-h for h in taps[b][2:4]) + taps[b][4:]
+        for freq in (256 * (b - 64) - 128, 256 * (b - 64) + 128):
+            flipped.append(abs(equalized(wrong, b, freq, total) - 1))
+    figure("odd bins with s = +1 instead: edge |E - 1| up to %.1f%%" % (100 * max(flipped)))
+
     # Write the fit through the partition with leak 0
     partition = m.Partition(1, m.PartitionConfig(leak=0))
     for b in range(128):
@@ -504,6 +533,11 @@ def neighbour_study(correlators, points, dwell):
 def test_r10_cancellation():
     worst_even = 0.0
     worst_single = 1.0
+    channelizer = m.Channelizer()
+    one = [abs(channelizer.response(offset / 1024.0)) for offset in (3, 5)]
+    two = [abs(channelizer.response(offset / 1024.0)) for offset in (7, 9)]
+    figure("Hann 256 channelizer gain for a tone one bin away %.3f to %.3f, two bins away %.4f to %.4f"
+           % (min(one), max(one), min(two), max(two)))
     for b in (10, 63, 100):
         for p in (0, 1):
             for dwell in (1, 2, 4):
@@ -541,7 +575,7 @@ def test_reference_stall():
                 angle = math.degrees(math.atan2(bad[1], bad[0]) - math.atan2(good[1], good[0]))
                 angle = (angle + 180) % 360 - 180
                 errors.append((abs(angle), abs(complex(*bad)) / abs(complex(*good))))
-    per_sample = {round(math.degrees(2 * math.pi * ((256 * m.point_freq(b, p)) % 65536) / 65536)) % 360
+    per_sample = {round(math.degrees(2 * math.pi * m.to_signed(256 * m.point_freq(b, p), 16) / 65536))
                   for b in range(128) for p in range(2)}
     figure("reference stopped 256 cycles: per-sample phase error %s degrees" % sorted(per_sample))
     figure("stopped halfway through the dwell: estimate phase error %.1f to %.1f degrees, magnitude %.3f to %.3f"
@@ -631,6 +665,7 @@ def main():
         ("fit: FIR meets its three conditions", test_fit_conditions),
         ("leak step", test_leak),
         ("partition latency", test_pipeline_latency),
+        ("initialization", test_initialization),
         ("bin sequencer", test_bin_sequencer),
         ("history bypass", test_history_bypass),
         ("bank swap at markers", test_bank_swap),
