@@ -17,9 +17,10 @@ FIR's response at both edges.
 
 Each bin sample must keep the absolute phase of the input at its block time.
 For a tone at frequency f, the sample of bin b in frame m must be
-``G e^(j 2 pi f t_m)``, where ``t_m`` is the cycle in which the frame marker
-of frame m is at the ``rx`` pins less the analog loop delay, and G is the
-response of the analog path and of the bin's filter. A channelizer that
+``G e^(j 2 pi f t_m)``, where ``t_m`` is the centre of the frame's window (the
+cycle in which the frame marker of frame m is at the ``rx`` pins less the
+loop delay), and G is the response of the analog path and of the bin's
+filter. A channelizer that
 turns each bin down to its own centre breaks this for odd bins.
 
 The channelizer's window must span at most 256 input samples (two frames).
@@ -37,9 +38,11 @@ Pilot and loop delay
 ``pilot_i`` and ``pilot_q`` carry the sum of the dwell's tones, at most 384
 in size, and ``pilot_on`` tells which ports' injection DACs must inject them.
 Set ``PORT_CFG.loop_delay`` of each port to the number of cycles from a pilot
-sample at the ``pilot`` pins to the frame marker of the block that it lands
-in at the port's ``rx`` pins, including the DAC, the analog path, the ADC and
-the channelizer. The value must lie between 16 and 1023. An error of one
+sample at the ``pilot`` pins to the frame marker, at the port's ``rx`` pins,
+of the block whose window is centred on that sample. This includes the DAC,
+the analog path, the ADC and the channelizer's group delay (about 128 cycles
+for a 256-sample window). An error of 128 cycles alternates the sign of
+neighbouring bins, and the fit's shared edges then cancel. The value must lie between 16 and 1023. An error of one
 cycle turns the phase of each point by 2 pi freq / 65536, which the fit
 takes as a delay.
 

@@ -217,7 +217,11 @@ correlator sends ``est_i = sat16((acc_i + 2^(D-1)) >>> D)`` and ``est_q``
 alike, with ``est_sel`` its index and ``est_error`` = 1 if a frame error was
 raised between the first settling marker and its last accumulated sample.
 It is then idle until loaded and started again. With a unity loop (the
-pilot returned unchanged into the bin) the estimate is the nominal 16384.
+pilot returned unchanged into the bin) the estimate is the nominal 16384
+within the table's accuracy (COS^2 + SIN^2 lies between 16253 and 16562, and
+the reference drops the low 8 phase bits, so a unity estimate lies within
+0.6% in size and 0.8 degrees in phase). ``cfg_dwell`` and ``cfg_loop_delay``
+are taken at ``pref_start``.
 
 The correlator's oscillator and loop-delay count run on a clock that is
 enabled from ``pref_start`` until the dwell ends or is aborted, so a gap in
@@ -286,10 +290,19 @@ g = j >> 1 and parity p = j & 1, and measures points (b, p) for
 b = C g to min(C g + C, 128) - 1, with correlator i taking bin C g + i. A
 sweep is 256 dwells at C = 1, 128 at 2 and 86 at 3.
 
-Tones in one dwell are one bin spacing apart, so in each frame their relative
-phase turns by pi, and over an even number of frames each cancels from the
-others' estimates. The shortest dwell is therefore two frames
-(``cfg_dwell`` = 1).
+Tones in one dwell are one bin spacing apart, so in each frame the relative
+phase of two neighbours turns by pi, and over an even number of frames each
+cancels from its neighbours' estimates. The shortest dwell is therefore two
+frames (``cfg_dwell`` = 1). At ``CORRELATORS`` = 3 the outer two tones are
+two bins apart and do not cancel, so their separation then rests on the
+channelizer's rejection at 1.75 to 2.25 bin spacings (the model's
+channelizer with a 256-sample Hann window leaves up to 7% there). At 1 and 2
+every pair cancels.
+
+A dwell lasts the loop delay, up to one frame to the next marker, two
+settling frames and 2^D frames. ``SWEEP_CFG.timeout`` must exceed this, so
+with the largest timeout of 255 frames ``cfg_dwell`` must be 7 or less, and
+with the reset timeout of 64 frames, 5 or less.
 
 Sweep sequencer
 ~~~~~~~~~~~~~~~
@@ -375,7 +388,10 @@ condition exactly, so the remaining error is that of the interpolation
 itself: the edge inverse is the inverse of the mean of two points a quarter
 bin on either side, which for a smooth response differs from the true edge
 inverse by a second-order term, and the tap rounding adds at most half an
-LSB of each tap.
+LSB of each tap. The taps' ranges bound what can be corrected: h0 saturates
+for a response below 0.5, and h1 and h2 correct a residual delay of up to
+about 10 cycles. ``cfg_leak`` values from 11 to 15 step by one LSB, as 10
+does.
 
 Register ring node
 ~~~~~~~~~~~~~~~~~~
