@@ -33,7 +33,13 @@ module kgde_top_pilot (
     wire            phase_on;
     reg  [9:0]      sum_cosine;
     reg  [9:0]      sum_sine;
+    reg  [16*C-1:0] phase_next;
+    reg  [16*C-1:0] freq_next;
+    reg  [C-1:0]    load_select;
+    reg  [9*C-1:0]  cosine_next;
+    reg  [9*C-1:0]  sine_next;
     integer         k;
+    integer         m;
 
     assign phase_on = go | running;
 
@@ -45,7 +51,7 @@ module kgde_top_pilot (
         .gated_clk   (gated_clk)
     );
 
-    // Oscillator phases, zero between dwells
+    // Advance phases, zero between dwells
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             freq    <= {16*C{1'b0}};
@@ -55,8 +61,8 @@ module kgde_top_pilot (
             ports   <= 4'd0;
         end else begin
             if (load) begin
-                freq[16*load_sel +: 16] <= load_freq;
-                active[load_sel]        <= 1'b1;
+                freq   <= freq_next;
+                active <= active | load_select;
             end
             if (go) begin
                 ports <= go_ports;
@@ -67,14 +73,12 @@ module kgde_top_pilot (
                 active  <= {C{1'b0}};
             end else if (phase_on) begin
                 running <= 1'b1;
-                for (k = 0; k < C; k = k + 1) begin
-                    phase[16*k +: 16] <= phase[16*k +: 16] + freq[16*k +: 16];
-                end
+                phase   <= phase_next;
             end
         end
     end
 
-    // Table lookup
+    // Phase steps and table lookup
     genvar i;
     generate
         for (i = 0; i < C; i = i + 1) begin : g_table
@@ -86,6 +90,16 @@ module kgde_top_pilot (
         end
     endgenerate
 
+    always @(*) begin
+        for (k = 0; k < C; k = k + 1) begin
+            load_select[k]         = (load_sel == k[1:0]);
+            freq_next[16*k +: 16]  = load_select[k] ? load_freq : freq[16*k +: 16];
+            phase_next[16*k +: 16] = phase[16*k +: 16] + freq[16*k +: 16];
+            cosine_next[9*k +: 9]  = active[k] ? table_cosine[9*k +: 9] : 9'd0;
+            sine_next[9*k +: 9]    = active[k] ? table_sine[9*k +: 9] : 9'd0;
+        end
+    end
+
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             cosine   <= {9*C{1'b0}};
@@ -93,15 +107,8 @@ module kgde_top_pilot (
             table_on <= 1'b0;
         end else begin
             table_on <= phase_on & ~stop;
-            for (k = 0; k < C; k = k + 1) begin
-                if (active[k]) begin
-                    cosine[9*k +: 9] <= table_cosine[9*k +: 9];
-                    sine[9*k +: 9]   <= table_sine[9*k +: 9];
-                end else begin
-                    cosine[9*k +: 9] <= 9'd0;
-                    sine[9*k +: 9]   <= 9'd0;
-                end
-            end
+            cosine   <= cosine_next;
+            sine     <= sine_next;
         end
     end
 
@@ -109,13 +116,13 @@ module kgde_top_pilot (
     always @(*) begin
         sum_cosine = 10'd0;
         sum_sine   = 10'd0;
-        for (k = 0; k < C; k = k + 1) begin
-            sum_cosine = sum_cosine + {cosine[9*k+8], cosine[9*k +: 9]};
-            sum_sine   = sum_sine + {sine[9*k+8], sine[9*k +: 9]};
+        for (m = 0; m < C; m = m + 1) begin
+            sum_cosine = sum_cosine + {cosine[9*m+8], cosine[9*m +: 9]};
+            sum_sine   = sum_sine + {sine[9*m+8], sine[9*m +: 9]};
         end
     end
 
-    // Output register, zero while off
+    // Drive outputs, zero while off
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             pilot_i   <= 10'd0;

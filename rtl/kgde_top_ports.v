@@ -39,7 +39,7 @@ module kgde_top_ports (
         .gated_clk   (output_clk)
     );
 
-    // Valid flags on the free-running clock so that they fall
+    // Keep valid flags on the free-running clock so that they fall
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             eq_rx_valid <= 1'b0;

@@ -71,7 +71,7 @@ module kgde_top_sweep (
     wire [3:0]  tries_limit    = (tries == 4'd0) ? 4'd1 : tries;
     wire [3:0]  eligible       = port_enable & port_ready;
 
-    // Estimates of this dwell
+    // Accept estimates of this dwell
     reg  [3:0]     accept;
     reg  [3:0]     complete;
     reg  [3:0]     push;
@@ -79,11 +79,12 @@ module kgde_top_sweep (
     reg  [4*C-1:0] received_next;
     reg  [4*C-1:0] written0_next;
     reg  [4*C-1:0] written1_next;
-    reg  [1:0]     sel;
+    integer        sel;
     reg  [7:0]     bin;
     reg            next_written;
     integer        p;
     integer        i;
+    integer        r;
 
     always @(*) begin
         received_next = received;
@@ -92,12 +93,12 @@ module kgde_top_sweep (
         accept        = 4'd0;
         push          = 4'd0;
         push_bin      = 28'd0;
-        sel           = 2'd0;
+        sel           = 0;
         bin           = 8'd0;
         next_written  = 1'b0;
         for (p = 0; p < 4; p = p + 1) begin
-            sel = est_sel[2*p +: 2];
-            bin = first_bin[7:0] + {6'd0, sel};
+            sel = {30'd0, est_sel[2*p +: 2]};
+            bin = first_bin[7:0] + {6'd0, est_sel[2*p +: 2]};
             if (state == WAIT && est_valid[p] && dwell_ports[p] && sel < bin_count && !received[C*p + sel]) begin
                 accept[p]                = 1'b1;
                 received_next[C*p + sel] = 1'b1;
@@ -105,7 +106,7 @@ module kgde_top_sweep (
             if (accept[p] && !est_error[p]) begin
                 if (!parity) begin
                     written0_next[C*p + sel] = 1'b1;
-                    if (sel == 2'd0) begin
+                    if (sel == 0) begin
                         if (group != 7'd0 && previous_written0[p] && previous_written1[p] && !written0[C*p]) begin
                             push[p] = 1'b1;
                         end
@@ -142,7 +143,7 @@ module kgde_top_sweep (
         end
     end
 
-    // Outcome of a dwell
+    // Judge the dwell
     reg [3:0]  timed_out;
     reg [3:0]  errored;
     reg [3:0]  exhausted;
@@ -154,11 +155,11 @@ module kgde_top_sweep (
         errored    = dwell_ports & complete & error_seen;
         tries_next = tries_used;
         exhausted  = 4'd0;
-        for (p = 0; p < 4; p = p + 1) begin
-            if (errored[p]) begin
-                tries_next[4*p +: 4] = tries_used[4*p +: 4] + 4'd1;
-                if (tries_next[4*p +: 4] >= tries_limit) begin
-                    exhausted[p] = 1'b1;
+        for (r = 0; r < 4; r = r + 1) begin
+            if (errored[r]) begin
+                tries_next[4*r +: 4] = tries_used[4*r +: 4] + 4'd1;
+                if (tries_next[4*r +: 4] >= tries_limit) begin
+                    exhausted[r] = 1'b1;
                 end
             end
         end
@@ -169,30 +170,41 @@ module kgde_top_sweep (
     wire queue_blocked = |(queue_full & dwell_ports);
     wire last_load     = ({1'b0, load_index} + 3'd1 >= {1'b0, bin_count});
 
-    // Store writes and queue entries
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            store_write   <= 4'd0;
-            store_address <= 32'd0;
-            store_data    <= 128'd0;
-            queue_push    <= 4'd0;
-            queue_bin     <= 28'd0;
-        end else begin
-            store_write <= accept & ~est_error;
-            queue_push  <= push;
-            for (p = 0; p < 4; p = p + 1) begin
-                if (accept[p]) begin
-                    store_address[8*p +: 8] <= {first_bin[6:0] + {5'd0, est_sel[2*p +: 2]}, parity};
-                    store_data[32*p +: 32]  <= {est_q[16*p +: 16], est_i[16*p +: 16]};
-                end
-                if (push[p]) begin
-                    queue_bin[7*p +: 7] <= push_bin[7*p +: 7];
+    // Write estimates and queue bins
+    reg [3:0] last_written0;
+    reg [3:0] last_written1;
+
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_port
+            always @(*) begin
+                last_written0[q] = written0[C*q + C - 1];
+                last_written1[q] = written1[C*q + C - 1];
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    store_write[q]          <= 1'b0;
+                    store_address[8*q +: 8] <= 8'd0;
+                    store_data[32*q +: 32]  <= 32'd0;
+                    queue_push[q]           <= 1'b0;
+                    queue_bin[7*q +: 7]     <= 7'd0;
+                end else begin
+                    store_write[q] <= accept[q] & ~est_error[q];
+                    queue_push[q]  <= push[q];
+                    if (accept[q]) begin
+                        store_address[8*q +: 8] <= {first_bin[6:0] + {5'd0, est_sel[2*q +: 2]}, parity};
+                        store_data[32*q +: 32]  <= {est_q[16*q +: 16], est_i[16*q +: 16]};
+                    end
+                    if (push[q]) begin
+                        queue_bin[7*q +: 7] <= push_bin[7*q +: 7];
+                    end
                 end
             end
         end
-    end
+    endgenerate
 
-    // Sequencer
+    // Step through the dwells
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state             <= IDLE;
@@ -323,11 +335,9 @@ module kgde_top_sweep (
                     dwell_ports <= active_ports & ~drop;
                     tries_used  <= 16'd0;
                     if (parity) begin
-                        for (p = 0; p < 4; p = p + 1) begin
-                            previous_written0[p] <= written0[C*p + C - 1];
-                            previous_written1[p] <= written1[C*p + C - 1];
-                        end
-                        written0 <= {4*C{1'b0}};
+                        previous_written0 <= last_written0;
+                        previous_written1 <= last_written1;
+                        written0          <= {4*C{1'b0}};
                         written1 <= {4*C{1'b0}};
                     end
                 end

@@ -1,0 +1,128 @@
+// Fit queues and round-robin arbiter
+module kgde_top_arbiter (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire [3:0]  push,
+    input  wire [27:0] push_bin,
+    input  wire        engine_idle,
+    output wire [3:0]  queue_full,
+    output reg         fit_start,
+    output reg  [1:0]  fit_port,
+    output reg  [6:0]  fit_bin,
+    output reg  [3:0]  fit_queued
+);
+
+    wire [111:0] entries;
+    reg  [7:0]   head;
+    reg  [11:0]  count;
+    reg  [1:0]   pointer;
+    reg  [5:0]   slot;
+    reg  [3:0]   held;
+    reg  [27:0]  held_bin;
+
+    wire [3:0]   pending;
+    reg  [3:0]   pop;
+    reg          grant;
+    reg  [1:0]   grant_port;
+    reg  [1:0]   candidate;
+    integer      k;
+
+    // Queue state
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_state
+            assign pending[q]    = (count[3*q +: 3] != 3'd0);
+            assign queue_full[q] = (count[3*q +: 3] == 3'd4) | held[q];
+        end
+    endgenerate
+
+    // Grant the first pending port from the pointer on
+    always @(*) begin
+        grant      = 1'b0;
+        grant_port = 2'd0;
+        candidate  = 2'd0;
+        pop        = 4'd0;
+        if (slot == 6'd0 && engine_idle) begin
+            for (k = 3; k >= 0; k = k - 1) begin
+                candidate = pointer + k[1:0];
+                if (pending[candidate]) begin
+                    grant      = 1'b1;
+                    grant_port = candidate;
+                end
+            end
+        end
+        if (grant) begin
+            pop[grant_port] = 1'b1;
+        end
+    end
+
+    // Queue bins per port
+    // The last dwell of a sweep can queue two bins into a queue of three, so
+    // one bin waits in a holding slot rather than being lost.
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_queue
+            wire       offer     = held[q] | push[q];
+            wire [6:0] offer_bin = held[q] ? held_bin[7*q +: 7] : push_bin[7*q +: 7];
+            wire [1:0] tail      = head[2*q +: 2] + count[3*q +: 2];
+            wire       room      = (count[3*q +: 3] != 3'd4) | pop[q];
+            reg  [27:0] slots;
+
+            assign entries[28*q +: 28] = slots;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    slots               <= 28'd0;
+                    head[2*q +: 2]      <= 2'd0;
+                    count[3*q +: 3]     <= 3'd0;
+                    held[q]             <= 1'b0;
+                    held_bin[7*q +: 7]  <= 7'd0;
+                    fit_queued[q]       <= 1'b0;
+                end else begin
+                    fit_queued[q] <= offer & room;
+                    if (offer && room) begin
+                        slots[7*tail +: 7]          <= offer_bin;
+                        held[q]                     <= held[q] & push[q];
+                        held_bin[7*q +: 7]          <= push_bin[7*q +: 7];
+                        if (!pop[q]) begin
+                            count[3*q +: 3] <= count[3*q +: 3] + 3'd1;
+                        end
+                    end else begin
+                        if (push[q]) begin
+                            held[q]            <= 1'b1;
+                            held_bin[7*q +: 7] <= push_bin[7*q +: 7];
+                        end
+                        if (pop[q]) begin
+                            count[3*q +: 3] <= count[3*q +: 3] - 3'd1;
+                        end
+                    end
+                    if (pop[q]) begin
+                        head[2*q +: 2] <= head[2*q +: 2] + 2'd1;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // Record the grant for the trace
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pointer   <= 2'd0;
+            slot      <= 6'd0;
+            fit_start <= 1'b0;
+            fit_port  <= 2'd0;
+            fit_bin   <= 7'd0;
+        end else begin
+            fit_start <= grant;
+            if (slot != 6'd0) begin
+                slot <= slot - 6'd1;
+            end
+            if (grant) begin
+                pointer  <= grant_port + 2'd1;
+                slot     <= 6'd63;
+                fit_port <= grant_port;
+                fit_bin  <= entries[28*grant_port + 7*head[2*grant_port +: 2] +: 7];
+            end
+        end
+    end
+
+endmodule
