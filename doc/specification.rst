@@ -320,8 +320,8 @@ dwell it:
    timeout (``SWEEP_CFG.timeout`` x 128 cycles from ``pref_start``).
 
 An estimate without ``est_error`` is written to the port's store at
-``2 b + p``. A port with an estimate carrying ``est_error`` repeats the dwell
-alone (others wait). After ``SWEEP_CFG.tries`` tries with an error, or on a
+``2 b + p``. The ports whose estimate carried ``est_error`` repeat the dwell
+together, while the others wait. After ``SWEEP_CFG.tries`` tries with an error, or on a
 timeout, the port is sent ``pref_abort`` and is dropped for the rest of the
 sweep, and its remaining points are left for the next sweep, so one faulty
 port never stops the others. After a ``pref_abort`` the sequencer ignores
