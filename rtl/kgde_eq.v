@@ -98,9 +98,10 @@ module kgde_eq (
         in_frequency <= pref_freq;
     end
 
-    // Accept commands only when enabled and initialized
+    // Accept what was at the pins while sts_ready was high
     wire ready;
-    wire command = in_enable & ready;
+    wire accepting;
+    wire command = in_enable & accepting;
     wire tap_write = in_tap_write & command;
     wire load = in_load & command;
     wire start = in_start & command;
@@ -112,7 +113,7 @@ module kgde_eq (
     wire                   taps_busy;
     wire [CORRELATORS-1:0] correlator_busy;
     wire [CORRELATORS-1:0] armed;
-    wire                   root_enable = ~ready | accept | tap_write | load | start | abort | fir_busy | taps_busy | (|correlator_busy) | est_valid;
+    wire                   root_enable = ~accepting | accept | tap_write | load | start | abort | fir_busy | taps_busy | (|correlator_busy) | est_valid;
     wire                   oscillator_enable = start | (|armed);
     wire                   root_clk;
     wire                   oscillator_clk;
@@ -139,7 +140,7 @@ module kgde_eq (
     kgde_eq_sequencer u_sequencer (
         .clk             (root_clk),
         .rst_n           (rst_n),
-        .ready           (ready),
+        .ready           (accepting),
         .in_valid        (in_valid),
         .in_frame        (in_frame),
         .accept          (accept),
@@ -255,6 +256,7 @@ module kgde_eq (
         .init_write     (init_write),
         .init_address   (init_address),
         .sts_ready      (ready),
+        .accepting      (accepting),
         .sts_active     (sts_active),
         .est_valid      (est_valid),
         .est_error      (est_error),

@@ -13,6 +13,7 @@ module kgde_eq_control (
     output wire                      init_write,
     output reg  [7:0]                init_address,
     output reg                       sts_ready,
+    output reg                       accepting,
     output reg                       sts_active,
     output reg                       est_valid,
     output reg                       est_error,
@@ -52,6 +53,7 @@ module kgde_eq_control (
         if (!rst_n) begin
             init_address <= 8'd0;
             sts_ready <= 1'b0;
+            accepting <= 1'b0;
             sts_active <= 1'b0;
             est_valid <= 1'b0;
             est_error <= 1'b0;
@@ -64,6 +66,9 @@ module kgde_eq_control (
                 if (init_address == 8'hff)
                     sts_ready <= 1'b1;
             end
+
+            // Accept from the cycle after the one in which sts_ready rose
+            accepting <= sts_ready;
 
             sts_active <= |armed_next;
 

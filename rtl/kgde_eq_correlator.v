@@ -24,20 +24,21 @@ module kgde_eq_correlator (
     output wire [15:0] estimate_q
 );
 
-    localparam IDLE = 2'd0;
-    localparam SHIFT = 2'd1;
-    localparam ROUND = 2'd2;
-    localparam DONE = 2'd3;
+    localparam IDLE = 3'd0;
+    localparam SHIFT = 3'd1;
+    localparam ROUND = 3'd2;
+    localparam HOLD = 3'd3;
+    localparam DONE = 3'd4;
 
     // Dwell state
     reg [15:0] frequency;
     reg [6:0]  correlator_bin;
     reg        loaded;
     reg [1:0]  markers;
-    reg [3:0]  shift;
+    reg [3:0]  dwell_log;
     reg [14:0] count;
-    reg [15:0] frame_phase;
-    reg [1:0]  state;
+    reg [7:0]  frame_phase;
+    reg [2:0]  state;
 
     // Oscillator
     reg [10:0] delay;
@@ -55,22 +56,24 @@ module kgde_eq_correlator (
     reg               last_d;
     reg signed [8:0]  reference_i_b;
     reg signed [8:0]  reference_q_b;
-    reg signed [14:0] low_c [0:3];
-    reg signed [13:0] high_c [0:3];
+    reg signed [16:0] real_low_c;
+    reg signed [14:0] real_high_c;
+    reg signed [16:0] imag_low_c;
+    reg signed [14:0] imag_high_c;
     reg signed [18:0] term_i_d;
     reg signed [18:0] term_q_d;
     reg signed [33:0] accumulator_i;
     reg signed [33:0] accumulator_q;
 
-    integer k;
-
-    // Arm on start, end on the last sample or an abort
-    wire       arming = start & (loaded | load);
-    wire       counted = armed & marker & reached;
-    wire       settled = (markers == 2'd3) | (counted & markers == 2'd2);
-    wire       take = armed & accept & (bin == correlator_bin) & settled & ~abort & ~arming;
-    wire [14:0] last_count = 15'h7fff >> (4'd14 - shift);
-    wire       last = take & (count == last_count);
+    // Arm on start, end on the last sample or an abort; an abort wins over a start
+    wire        loading = load & ~armed;
+    wire        arming = start & ~abort & (loaded | loading);
+    wire        counted = armed & marker & reached;
+    wire        settled = (markers == 2'd3) | (counted & markers == 2'd2);
+    wire        take = armed & accept & (bin == correlator_bin) & settled & ~abort & ~arming;
+    wire [3:0]  dwell_start = (dwell == 4'd0) ? 4'd1 : dwell;
+    wire [14:0] last_count = 15'h7fff >> (4'd15 - dwell_log);
+    wire        last = take & (count == last_count);
 
     assign armed_next = arming | (armed & ~abort & ~last);
     assign busy = take_a | take_b | take_c | take_d | (state != IDLE);
@@ -78,6 +81,7 @@ module kgde_eq_correlator (
     assign estimate_i = accumulator_i[15:0];
     assign estimate_q = accumulator_q[15:0];
 
+    // Dwell control
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frequency <= 16'd0;
@@ -85,23 +89,25 @@ module kgde_eq_correlator (
             loaded <= 1'b0;
             armed <= 1'b0;
             markers <= 2'd0;
-            shift <= 4'd0;
+            dwell_log <= 4'd1;
             count <= 15'd0;
             error <= 1'b0;
         end else begin
             armed <= armed_next;
 
             // Load the point and derive its bin
-            if (load) begin
+            if (loading) begin
                 frequency <= load_frequency;
                 correlator_bin <= load_frequency[14:8] + 7'd64 + {6'd0, load_frequency[7] & load_frequency[6]};
                 loaded <= 1'b1;
             end
 
-            if (arming) begin
+            if (armed && (abort || last))
                 loaded <= 1'b0;
+
+            if (arming) begin
                 markers <= 2'd0;
-                shift <= (dwell == 4'd0) ? 4'd0 : dwell - 4'd1;
+                dwell_log <= dwell_start;
                 count <= 15'd0;
                 error <= 1'b0;
             end else begin
@@ -113,6 +119,7 @@ module kgde_eq_correlator (
                 if (armed && frame_error && (markers != 2'd0 || counted))
                     error <= 1'b1;
 
+                // Count accumulated samples
                 if (take)
                     count <= count + 15'd1;
             end
@@ -122,10 +129,12 @@ module kgde_eq_correlator (
     // Keep the reference phase of the current frame
     always @(posedge clk) begin
         if (counted && markers[1])
-            frame_phase <= phase;
+            frame_phase <= phase[15:8];
     end
 
     // Run the loop delay count and the phase from start
+    // The count starts at A + 1, so the phase is zero A + 3 cycles after the start register,
+    // which is c0 + A at the top's rx pins.
     always @(posedge oscillator_clk or negedge rst_n) begin
         if (!rst_n) begin
             delay <= 11'd0;
@@ -150,53 +159,57 @@ module kgde_eq_correlator (
     wire signed [8:0] sine;
 
     kgde_sine_table u_table (
-        .index  (frame_phase[15:8]),
+        .index  (frame_phase),
         .cosine (cosine),
         .sine   (sine)
     );
 
-    // Split each product on the reference bits
-    wire signed [9:0] x_i = sample_s3[9:0];
-    wire signed [9:0] x_q = sample_s3[19:10];
-    reg  signed [9:0] operand [0:3];
-    reg  signed [8:0] reference [0:3];
-    reg  signed [14:0] low [0:3];
-    reg  signed [13:0] high [0:3];
-
-    always @(*) begin
-        operand[0] = x_i;
-        reference[0] = reference_i_b;
-        operand[1] = x_q;
-        reference[1] = reference_q_b;
-        operand[2] = x_q;
-        reference[2] = reference_i_b;
-        operand[3] = x_i;
-        reference[3] = reference_q_b;
-        for (k = 0; k < 4; k = k + 1) begin
-            low[k] = operand[k] * $signed({1'b0, reference[k][4:0]});
-            high[k] = operand[k] * $signed(reference[k][8:5]);
+    // Booth partial products of multiplier groups first to last, weighted from the first
+    function signed [16:0] booth;
+        input signed [9:0] multiplicand;
+        input [9:0]        multiplier;
+        input integer      first_group;
+        input integer      last_group;
+        integer            j;
+        reg [2:0]          group;
+        reg signed [10:0]  magnitude;
+        reg signed [11:0]  partial;
+        begin
+            booth = 17'sd0;
+            for (j = first_group; j <= last_group; j = j + 1) begin
+                group = {multiplier[2*j+1], multiplier[2*j], (j == 0) ? 1'b0 : multiplier[2*j-1]};
+                case (group)
+                    3'b001, 3'b010, 3'b101, 3'b110: magnitude = {multiplicand[9], multiplicand};
+                    3'b011, 3'b100: magnitude = {multiplicand, 1'b0};
+                    default: magnitude = 11'sd0;
+                endcase
+                partial = group[2] ? ~{magnitude[10], magnitude} : {magnitude[10], magnitude};
+                booth = booth + (partial <<< (2 * (j - first_group))) + $signed({16'd0, group[2]} << (2 * (j - first_group)));
+            end
         end
-    end
+    endfunction
 
-    // Multiply by the conjugate reference
-    reg signed [17:0] product [0:3];
+    // Multiply by the conjugate reference, split after the third Booth group
+    wire [9:0] x_i = sample_s3[9:0];
+    wire [9:0] x_q = sample_s3[19:10];
+    wire signed [9:0] r_i = reference_i_b;
+    wire signed [9:0] r_q = reference_q_b;
+    wire signed [16:0] real_low = booth(r_i, x_i, 0, 2) + booth(r_q, x_q, 0, 2);
+    wire signed [14:0] real_high = booth(r_i, x_i, 3, 4) + booth(r_q, x_q, 3, 4);
+    wire signed [16:0] imag_low = booth(r_i, x_q, 0, 2) - booth(r_q, x_i, 0, 2);
+    wire signed [14:0] imag_high = booth(r_i, x_q, 3, 4) - booth(r_q, x_i, 3, 4);
 
-    always @(*) begin
-        for (k = 0; k < 4; k = k + 1)
-            product[k] = low_c[k] + (high_c[k] <<< 5);
-    end
+    // Join the halves
+    wire signed [18:0] term_i = real_low_c + (real_high_c <<< 6);
+    wire signed [18:0] term_q = imag_low_c + (imag_high_c <<< 6);
 
-    wire signed [18:0] term_i = product[0] + product[1];
-    wire signed [18:0] term_q = product[2] - product[3];
+    // Saturate the scaled estimate
+    wire               overflow_i = (accumulator_i[33:15] != {19{accumulator_i[33]}});
+    wire               overflow_q = (accumulator_q[33:15] != {19{accumulator_q[33]}});
+    wire signed [15:0] saturated_i = overflow_i ? {accumulator_i[33], {15{~accumulator_i[33]}}} : accumulator_i[15:0];
+    wire signed [15:0] saturated_q = overflow_q ? {accumulator_q[33], {15{~accumulator_q[33]}}} : accumulator_q[15:0];
 
-    // Round and saturate the estimate
-    wire signed [33:0] halved_i = (accumulator_i + 34'sd1) >>> 1;
-    wire signed [33:0] halved_q = (accumulator_q + 34'sd1) >>> 1;
-    wire               overflow_i = (halved_i[33:15] != {19{halved_i[33]}});
-    wire               overflow_q = (halved_q[33:15] != {19{halved_q[33]}});
-    wire signed [15:0] saturated_i = overflow_i ? {halved_i[33], {15{~halved_i[33]}}} : halved_i[15:0];
-    wire signed [15:0] saturated_q = overflow_q ? {halved_q[33], {15{~halved_q[33]}}} : halved_q[15:0];
-
+    // Product pipeline control and accumulator
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             take_a <= 1'b0;
@@ -220,10 +233,11 @@ module kgde_eq_correlator (
             take_d <= take_c & ~arming;
             last_d <= last_c & ~arming;
 
-            // Accumulate, then scale by the dwell in place
+            // Start from the rounding offset, accumulate and scale
+            // The hold state sets the estimate nine cycles after the last sample.
             if (arming) begin
-                accumulator_i <= 34'sd0;
-                accumulator_q <= 34'sd0;
+                accumulator_i <= 34'sd1 << (dwell_start - 4'd1);
+                accumulator_q <= 34'sd1 << (dwell_start - 4'd1);
                 state <= IDLE;
             end else begin
                 case (state)
@@ -236,13 +250,16 @@ module kgde_eq_correlator (
                             state <= SHIFT;
                     end
                     SHIFT: begin
-                        accumulator_i <= accumulator_i >>> shift;
-                        accumulator_q <= accumulator_q >>> shift;
+                        accumulator_i <= accumulator_i >>> dwell_log;
+                        accumulator_q <= accumulator_q >>> dwell_log;
                         state <= ROUND;
                     end
                     ROUND: begin
                         accumulator_i <= saturated_i;
                         accumulator_q <= saturated_q;
+                        state <= HOLD;
+                    end
+                    HOLD: begin
                         state <= DONE;
                     end
                     default: begin
@@ -254,13 +271,14 @@ module kgde_eq_correlator (
         end
     end
 
+    // Product pipeline data
     always @(posedge clk) begin
         reference_i_b <= cosine;
         reference_q_b <= sine;
-        for (k = 0; k < 4; k = k + 1) begin
-            low_c[k] <= low[k];
-            high_c[k] <= high[k];
-        end
+        real_low_c <= real_low;
+        real_high_c <= real_high;
+        imag_low_c <= imag_low;
+        imag_high_c <= imag_high;
         term_i_d <= term_i;
         term_q_d <= term_q;
     end

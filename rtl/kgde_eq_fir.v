@@ -38,9 +38,11 @@ module kgde_eq_fir (
     reg [19:0] sample_s5;
     reg [19:0] sample_s6;
 
-    // Half products: index 4 t + {0 ii, 1 qq, 2 iq, 3 qi}, low and high five sample bits
-    reg signed [14:0] low_s4 [0:11];
-    reg signed [14:0] high_s4 [0:11];
+    // Complex terms split after the third Booth group of the sample
+    reg signed [16:0] real_low_s4 [0:2];
+    reg signed [14:0] real_high_s4 [0:2];
+    reg signed [16:0] imag_low_s4 [0:2];
+    reg signed [14:0] imag_high_s4 [0:2];
     reg signed [20:0] real_s5 [0:2];
     reg signed [20:0] imag_s5 [0:2];
     reg signed [26:0] sum_i_s6;
@@ -48,40 +50,62 @@ module kgde_eq_fir (
 
     wire [59:0] x_s3 = {older_s3, previous_s3, sample_s3};
 
-    // Split each product on the sample bits
-    reg signed [9:0]  coefficient [0:11];
-    reg signed [9:0]  operand [0:11];
-    reg signed [14:0] low [0:11];
-    reg signed [14:0] high [0:11];
+    // Booth partial products of multiplier groups first to last, weighted from the first
+    function signed [16:0] booth;
+        input signed [9:0] multiplicand;
+        input [9:0]        multiplier;
+        input integer      first_group;
+        input integer      last_group;
+        integer            j;
+        reg [2:0]          group;
+        reg signed [10:0]  magnitude;
+        reg signed [11:0]  partial;
+        begin
+            booth = 17'sd0;
+            for (j = first_group; j <= last_group; j = j + 1) begin
+                group = {multiplier[2*j+1], multiplier[2*j], (j == 0) ? 1'b0 : multiplier[2*j-1]};
+                case (group)
+                    3'b001, 3'b010, 3'b101, 3'b110: magnitude = {multiplicand[9], multiplicand};
+                    3'b011, 3'b100: magnitude = {multiplicand, 1'b0};
+                    default: magnitude = 11'sd0;
+                endcase
+                partial = group[2] ? ~{magnitude[10], magnitude} : {magnitude[10], magnitude};
+                booth = booth + (partial <<< (2 * (j - first_group))) + $signed({16'd0, group[2]} << (2 * (j - first_group)));
+            end
+        end
+    endfunction
+
+    // Reduce the partial products of each tap in two halves
+    reg signed [9:0]  h_i;
+    reg signed [9:0]  h_q;
+    reg [9:0]         x_i;
+    reg [9:0]         x_q;
+    reg signed [16:0] real_low [0:2];
+    reg signed [14:0] real_high [0:2];
+    reg signed [16:0] imag_low [0:2];
+    reg signed [14:0] imag_high [0:2];
 
     always @(*) begin
         for (k = 0; k < 3; k = k + 1) begin
-            coefficient[4*k] = taps_s3[20*k +: 10];
-            operand[4*k] = x_s3[20*k +: 10];
-            coefficient[4*k+1] = taps_s3[20*k+10 +: 10];
-            operand[4*k+1] = x_s3[20*k+10 +: 10];
-            coefficient[4*k+2] = taps_s3[20*k +: 10];
-            operand[4*k+2] = x_s3[20*k+10 +: 10];
-            coefficient[4*k+3] = taps_s3[20*k+10 +: 10];
-            operand[4*k+3] = x_s3[20*k +: 10];
-        end
-        for (k = 0; k < 12; k = k + 1) begin
-            low[k] = coefficient[k] * $signed({1'b0, operand[k][4:0]});
-            high[k] = coefficient[k] * $signed(operand[k][9:5]);
+            h_i = taps_s3[20*k +: 10];
+            h_q = taps_s3[20*k+10 +: 10];
+            x_i = x_s3[20*k +: 10];
+            x_q = x_s3[20*k+10 +: 10];
+            real_low[k] = booth(h_i, x_i, 0, 2) - booth(h_q, x_q, 0, 2);
+            real_high[k] = booth(h_i, x_i, 3, 4) - booth(h_q, x_q, 3, 4);
+            imag_low[k] = booth(h_i, x_q, 0, 2) + booth(h_q, x_i, 0, 2);
+            imag_high[k] = booth(h_i, x_q, 3, 4) + booth(h_q, x_i, 3, 4);
         end
     end
 
-    // Complete each product and form the complex terms
-    reg signed [20:0] product [0:11];
+    // Join the halves
     reg signed [20:0] real_term [0:2];
     reg signed [20:0] imag_term [0:2];
 
     always @(*) begin
-        for (k = 0; k < 12; k = k + 1)
-            product[k] = low_s4[k] + (high_s4[k] <<< 5);
         for (k = 0; k < 3; k = k + 1) begin
-            real_term[k] = product[4*k] - product[4*k+1];
-            imag_term[k] = product[4*k+2] + product[4*k+3];
+            real_term[k] = real_low_s4[k] + (real_high_s4[k] <<< 6);
+            imag_term[k] = imag_low_s4[k] + (imag_high_s4[k] <<< 6);
         end
     end
 
@@ -131,9 +155,11 @@ module kgde_eq_fir (
         frame_s4 <= frame_s3;
         bypass_s4 <= bypass_s3;
         sample_s4 <= sample_s3;
-        for (k = 0; k < 12; k = k + 1) begin
-            low_s4[k] <= low[k];
-            high_s4[k] <= high[k];
+        for (k = 0; k < 3; k = k + 1) begin
+            real_low_s4[k] <= real_low[k];
+            real_high_s4[k] <= real_high[k];
+            imag_low_s4[k] <= imag_low[k];
+            imag_high_s4[k] <= imag_high[k];
         end
         frame_s5 <= frame_s4;
         bypass_s5 <= bypass_s4;

@@ -13,6 +13,7 @@ module kgde_eq_sequencer (
 );
 
     reg [6:0] count;
+    reg       error_s2;
 
     // Number the accepted sample
     assign accept = in_valid & ready;
@@ -25,9 +26,11 @@ module kgde_eq_sequencer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= 7'd0;
+            error_s2 <= 1'b0;
             sts_frame_error <= 1'b0;
         end else begin
-            sts_frame_error <= frame_error;
+            error_s2 <= frame_error;
+            sts_frame_error <= error_s2;
             if (accept)
                 count <= bin + 7'd1;
         end

@@ -56,6 +56,7 @@ module kgde_eq_taps (
 
     integer e;
     integer k;
+    integer j;
 
     // Find a queue entry for a snoop or a free read slot
     reg             snoop_hit;
@@ -97,6 +98,8 @@ module kgde_eq_taps (
     end
 
     // Share port A between the FIR and queued writes
+    // The wrapper's port B only writes, so a tap write reads its active word on port A in a
+    // cycle without a sample, or takes it from the FIR's own read of the bin.
     wire       snoop_issue = accept & snoop_hit;
     wire       idle_issue = ~accept & ~init_write & idle_hit;
     wire       issue = snoop_issue | idle_issue;
@@ -119,7 +122,6 @@ module kgde_eq_taps (
     wire       kill_s4 = op_valid_s4 & ((marker & op_pending_s4) | (replace & write_match_entry == op_entry_s4));
     wire       kill_s5 = op_valid_s5 & ((marker & op_pending_s5) | (replace & write_match_entry == op_entry_s5));
     wire       complete = op_valid_s5 & ~kill_s5;
-
 
     // Initialize to identity taps, then write the stepped word to the shadow bank
     wire       write_enable = init_write | complete;
@@ -170,20 +172,20 @@ module kgde_eq_taps (
     reg [9:0]  step;
 
     always @(*) begin
-        for (k = 0; k < 6; k = k + 1) begin
-            shifted = magnitude_s4[10*k +: 10] >> (leak - 4'd1);
+        for (j = 0; j < 6; j = j + 1) begin
+            shifted = magnitude_s4[10*j +: 10] >> (leak - 4'd1);
             if (leak == 4'd0)
-                step = magnitude_s4[10*k +: 10];
+                step = magnitude_s4[10*j +: 10];
             else
                 step = ({1'b0, shifted} + 11'd1) >> 1;
             if (step == 10'd0)
                 step = 10'd1;
-            if (magnitude_s4[10*k +: 10] == 10'd0)
-                stepped[10*k +: 10] = old_s4[10*k +: 10];
-            else if (negative_s4[k])
-                stepped[10*k +: 10] = old_s4[10*k +: 10] - step;
+            if (magnitude_s4[10*j +: 10] == 10'd0)
+                stepped[10*j +: 10] = old_s4[10*j +: 10];
+            else if (negative_s4[j])
+                stepped[10*j +: 10] = old_s4[10*j +: 10] - step;
             else
-                stepped[10*k +: 10] = old_s4[10*k +: 10] + step;
+                stepped[10*j +: 10] = old_s4[10*j +: 10] + step;
         end
     end
 
