@@ -216,7 +216,10 @@ After exactly 2^D samples of its bin, D = max(``cfg_dwell``, 1), the
 correlator sends ``est_i = sat16((acc_i + 2^(D-1)) >>> D)`` and ``est_q``
 alike, with ``est_sel`` its index and ``est_error`` = 1 if a frame error was
 raised between the first settling marker and its last accumulated sample.
-It is then idle until loaded and started again. With a unity loop (the
+``est_error``, ``est_sel``, ``est_i`` and ``est_q`` hold their values
+while ``est_valid`` is low. The correlator is then idle until loaded and
+started again. A load into an armed correlator is ignored, and an abort in
+the same cycle as a start wins. With a unity loop (the
 pilot returned unchanged into the bin) the estimate is the nominal 16384
 within the table's accuracy (COS^2 + SIN^2 lies between 16253 and 16562, and
 the reference drops the low 8 phase bits, so a unity estimate lies within
