@@ -13,7 +13,7 @@
   "model": "model/kgde_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "kgde_eq"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/kgde_top.mk", "sdc": ["sdc/kgde_top_func.sdc"]},
+  "flow": {"config": "flow/config/kgde_top.mk", "sdc": ["sdc/kgde_top_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -12,7 +12,7 @@
   "model": "model/kgde_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/kgde_eq.mk", "sdc": ["sdc/kgde_eq_func.sdc"]},
+  "flow": {"config": "flow/config/kgde_eq.mk", "sdc": ["sdc/kgde_eq_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
