@@ -190,14 +190,16 @@ module kgde_eq_correlator (
     endfunction
 
     // Multiply by the conjugate reference, split after the third Booth group
-    wire [9:0] x_i = sample_s3[9:0];
-    wire [9:0] x_q = sample_s3[19:10];
-    wire signed [9:0] r_i = reference_i_b;
-    wire signed [9:0] r_q = reference_q_b;
-    wire signed [16:0] real_low = booth(r_i, x_i, 0, 2) + booth(r_q, x_q, 0, 2);
-    wire signed [14:0] real_high = booth(r_i, x_i, 3, 4) + booth(r_q, x_q, 3, 4);
-    wire signed [16:0] imag_low = booth(r_i, x_q, 0, 2) - booth(r_q, x_i, 0, 2);
-    wire signed [14:0] imag_high = booth(r_i, x_q, 3, 4) - booth(r_q, x_i, 3, 4);
+    // The reference is the Booth multiplier, so that the recoding runs from its own register
+    // while the sample fans out from the history stage.
+    wire signed [9:0] x_i = sample_s3[9:0];
+    wire signed [9:0] x_q = sample_s3[19:10];
+    wire [9:0] r_i = {reference_i_b[8], reference_i_b};
+    wire [9:0] r_q = {reference_q_b[8], reference_q_b};
+    wire signed [16:0] real_low = booth(x_i, r_i, 0, 2) + booth(x_q, r_q, 0, 2);
+    wire signed [14:0] real_high = booth(x_i, r_i, 3, 4) + booth(x_q, r_q, 3, 4);
+    wire signed [16:0] imag_low = booth(x_q, r_i, 0, 2) - booth(x_i, r_q, 0, 2);
+    wire signed [14:0] imag_high = booth(x_q, r_i, 3, 4) - booth(x_i, r_q, 3, 4);
 
     // Join the halves
     wire signed [18:0] term_i = real_low_c + (real_high_c <<< 6);

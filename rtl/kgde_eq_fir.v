@@ -17,6 +17,8 @@ module kgde_eq_fir (
 );
 
     integer k;
+    integer j;
+    integer n;
 
     // Sample control
     reg        valid_s2;
@@ -76,6 +78,8 @@ module kgde_eq_fir (
     endfunction
 
     // Reduce the partial products of each tap in two halves
+    // The taps are the Booth multipliers, so that the recoding runs from the tap capture register
+    // while the history passes its forwarding mux.
     reg signed [9:0]  h_i;
     reg signed [9:0]  h_q;
     reg [9:0]         x_i;
@@ -91,10 +95,10 @@ module kgde_eq_fir (
             h_q = taps_s3[20*k+10 +: 10];
             x_i = x_s3[20*k +: 10];
             x_q = x_s3[20*k+10 +: 10];
-            real_low[k] = booth(h_i, x_i, 0, 2) - booth(h_q, x_q, 0, 2);
-            real_high[k] = booth(h_i, x_i, 3, 4) - booth(h_q, x_q, 3, 4);
-            imag_low[k] = booth(h_i, x_q, 0, 2) + booth(h_q, x_i, 0, 2);
-            imag_high[k] = booth(h_i, x_q, 3, 4) + booth(h_q, x_i, 3, 4);
+            real_low[k] = booth(x_i, h_i, 0, 2) - booth(x_q, h_q, 0, 2);
+            real_high[k] = booth(x_i, h_i, 3, 4) - booth(x_q, h_q, 3, 4);
+            imag_low[k] = booth(x_q, h_i, 0, 2) + booth(x_i, h_q, 0, 2);
+            imag_high[k] = booth(x_q, h_i, 3, 4) + booth(x_i, h_q, 3, 4);
         end
     end
 
@@ -103,9 +107,9 @@ module kgde_eq_fir (
     reg signed [20:0] imag_term [0:2];
 
     always @(*) begin
-        for (k = 0; k < 3; k = k + 1) begin
-            real_term[k] = real_low_s4[k] + (real_high_s4[k] <<< 6);
-            imag_term[k] = imag_low_s4[k] + (imag_high_s4[k] <<< 6);
+        for (j = 0; j < 3; j = j + 1) begin
+            real_term[j] = real_low_s4[j] + (real_high_s4[j] <<< 6);
+            imag_term[j] = imag_low_s4[j] + (imag_high_s4[j] <<< 6);
         end
     end
 
@@ -155,18 +159,18 @@ module kgde_eq_fir (
         frame_s4 <= frame_s3;
         bypass_s4 <= bypass_s3;
         sample_s4 <= sample_s3;
-        for (k = 0; k < 3; k = k + 1) begin
-            real_low_s4[k] <= real_low[k];
-            real_high_s4[k] <= real_high[k];
-            imag_low_s4[k] <= imag_low[k];
-            imag_high_s4[k] <= imag_high[k];
+        for (n = 0; n < 3; n = n + 1) begin
+            real_low_s4[n] <= real_low[n];
+            real_high_s4[n] <= real_high[n];
+            imag_low_s4[n] <= imag_low[n];
+            imag_high_s4[n] <= imag_high[n];
         end
         frame_s5 <= frame_s4;
         bypass_s5 <= bypass_s4;
         sample_s5 <= sample_s4;
-        for (k = 0; k < 3; k = k + 1) begin
-            real_s5[k] <= real_term[k];
-            imag_s5[k] <= imag_term[k];
+        for (n = 0; n < 3; n = n + 1) begin
+            real_s5[n] <= real_term[n];
+            imag_s5[n] <= imag_term[n];
         end
         frame_s6 <= frame_s5;
         bypass_s6 <= bypass_s5;

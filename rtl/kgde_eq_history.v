@@ -51,23 +51,27 @@ module kgde_eq_history (
     assign write_data_h1 = init_write ? 32'd0 : {12'd0, previous_s3};
 
     kgde_sram_2p u_h0 (
-        .clk           (clk),
-        .read_enable   (read_enable),
-        .read_address  ({1'b0, bin}),
-        .read_data     (read_data_h0),
-        .write_enable  (write_enable),
-        .write_address (write_address),
-        .write_data    (write_data_h0)
+        .clk              (clk),
+        .read_enable      (read_enable),
+        .read_address     ({1'b0, bin}),
+        .read_data        (read_data_h0),
+        .write_enable     (write_enable),
+        .write_address    (write_address),
+        .write_data       (write_data_h0),
+        .port_b_read      (1'b0),
+        .port_b_read_data ()
     );
 
     kgde_sram_2p u_h1 (
-        .clk           (clk),
-        .read_enable   (read_enable),
-        .read_address  ({1'b0, bin}),
-        .read_data     (read_data_h1),
-        .write_enable  (write_enable),
-        .write_address (write_address),
-        .write_data    (write_data_h1)
+        .clk              (clk),
+        .read_enable      (read_enable),
+        .read_address     ({1'b0, bin}),
+        .read_data        (read_data_h1),
+        .write_enable     (write_enable),
+        .write_address    (write_address),
+        .write_data       (write_data_h1),
+        .port_b_read      (1'b0),
+        .port_b_read_data ()
     );
 
     // Select forwarded history after the capture register
