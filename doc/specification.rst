@@ -164,7 +164,11 @@ shadow bank. With d = fit - old and L = ``cfg_leak``:
 
 A tap therefore never passes the fit and reaches it exactly after enough
 writes. A bin that has been written since the last frame marker swaps banks
-at the next valid sample with ``rx_frame`` = 1, never in between. A second
+at the next valid sample with ``rx_frame`` = 1, never in between. A write whose
+``tap_wr`` is at the partition pin in cycle c is made in cycle c + 4 and
+counts for frame markers at the partition's ``rx`` pins from cycle c + 5 on.
+A marker before that swaps first, and the write then steps from the newly
+active word. A second
 write to the same bin before that marker starts again from the active word
 and replaces the first result. Tap writes are at least 16 cycles apart
 (the fit engine sends at most one every 64 cycles).
@@ -384,7 +388,9 @@ edge use the same two points there, so the equalized response is continuous
 across it. Because the channelizer keeps each bin's absolute phase, a bin
 with odd b has its centre at pi per frame, which the sign s allows for. With
 every estimate nominal the fit is h0 = 256 (1.0) and h1 = h2 = 0. The result
-is sent to the port's partition as a tap write with ``tap_bin`` = b.
+is sent to the port's partition as a tap write with ``tap_bin`` = b, with
+``tap_wr`` at the partition pin 62 cycles after the cycle in which
+``fit_start`` is at the top's pin. A new fit can be granted every 64 cycles.
 
 Between fits the taps of a bin are a sum of three terms that each meet one
 condition exactly, so the remaining error is that of the interpolation
