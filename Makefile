@@ -1,0 +1,141 @@
+# Kyoto-GDE implementation flow
+# One level a run: make place LEVEL=kgde_top (default kgde_eq).
+
+LEVEL ?= kgde_eq
+include flow/config/common.mk
+include flow/config/$(LEVEL).mk
+
+export OUT := build/$(LEVEL)
+CONFIG := flow/config/common.mk flow/config/$(LEVEL).mk
+SETTINGS = threads=$(THREADS) corners=$(CORNERS)
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys -q
+STAMP := scripts/stamp
+
+.PHONY: synth floorplan place abstract report check selftest ci clean script FORCE
+.DELETE_ON_ERROR:
+
+$(OUT)/logs:
+	@mkdir -p $@
+
+# Run a step, keep its log and show the tail on failure
+define run
+	@echo "[$(LEVEL)] $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(OUT)/logs/$(1).log 2>&1 || { tail -40 $(OUT)/logs/$(1).log; echo "[$(LEVEL)] $(1) failed, see $(OUT)/logs/$(1).log"; exit 1; }; \
+	echo "[$(LEVEL)] $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Synthesis
+$(OUT)/synth.sum: $(RTL_FILES) rtl/kgde_params.vh flow/synth.tcl $(CONFIG) FORCE | $(OUT)/logs
+	@$(STAMP) $@ "$(SETTINGS)" $(filter-out FORCE,$^)
+
+$(OUT)/synth.v: $(OUT)/synth.sum
+	$(call run,synth,$(YOSYS) -c flow/synth.tcl)
+	@python3 scripts/cell_classes.py $(OUT)/synth_stat.json | tee $(OUT)/synth_classes.txt
+
+synth: $(OUT)/synth.v
+
+# Physical stages, each from the database of the one before
+BLOCK_VIEWS := $(foreach b,$(BLOCKS),build/$(b)/$(b).lef $(foreach c,$(CORNERS),build/$(b)/$(b)_$(c).lib))
+INPUT_scan_replace := $(OUT)/synth.v
+INPUT_floorplan := $(OUT)/scan_replace.odb $(BLOCK_VIEWS)
+INPUT_macro_place := $(OUT)/floorplan.odb
+INPUT_pin_place := $(OUT)/macro_place.odb
+INPUT_pdn := $(OUT)/pin_place.odb
+INPUT_global_place := $(OUT)/pdn.odb
+INPUT_scan_stitch := $(OUT)/global_place.odb scripts/stitch_scan.tcl $(OUT)/synth.v
+INPUT_repair_design := $(OUT)/scan_stitch.odb
+INPUT_repair_timing := $(OUT)/repair_design.odb
+INPUT_detail_place := $(OUT)/repair_timing.odb
+STAGES := scan_replace floorplan macro_place pin_place pdn global_place scan_stitch repair_design repair_timing detail_place
+STAGE_FILES := flow/scripts/common.tcl $(SDC_FILES) $(SDC_SHARED) $(CONFIG)
+
+define stage
+$(OUT)/$(1).sum: $$(INPUT_$(1)) flow/scripts/$(1).tcl $(STAGE_FILES) FORCE | $(OUT)/logs
+	@$(STAMP) $$@ "$$(SETTINGS)" $$(filter-out FORCE,$$^)
+
+$(OUT)/$(1).odb: $(OUT)/$(1).sum
+	$$(call run,$(1),$(OPENROAD) flow/scripts/$(1).tcl)
+endef
+$(foreach s,$(STAGES),$(eval $(call stage,$(s))))
+
+floorplan: $(OUT)/pdn.odb
+place: $(OUT)/detail_place.odb report
+
+# Timing at the report corner, one session a mode
+MODES := func shift
+$(OUT)/report.sum: $(OUT)/detail_place.odb flow/scripts/report.tcl $(STAGE_FILES) $(SHIFT_SDC_FILES) FORCE | $(OUT)/logs
+	@$(STAMP) $@ "$(SETTINGS)" $(filter-out FORCE,$^)
+
+$(OUT)/timing_func.rpt $(OUT)/timing_shift.rpt &: $(OUT)/report.sum
+	$(call run,report_func,env MODE=func REPORT_SDC="$(SDC_FILES)" $(OPENROAD) flow/scripts/report.tcl)
+	$(call run,report_shift,env MODE=shift REPORT_SDC="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/scripts/report.tcl)
+	@grep -h "^worst\|^total" $(OUT)/timing_func.rpt $(OUT)/timing_shift.rpt
+
+report: $(OUT)/timing_func.rpt
+
+# Abstract of the placed block: LEF, and a timing model per corner, each
+# written in a session of its own so that no corner takes another's delays
+ABSTRACT_FILES := $(OUT)/$(DESIGN).lef $(foreach c,$(CORNERS),$(OUT)/$(DESIGN)_$(c).lib)
+$(OUT)/abstract.sum: $(OUT)/detail_place.odb flow/scripts/abstract.tcl $(STAGE_FILES) FORCE | $(OUT)/logs
+	@$(STAMP) $@ "$(SETTINGS)" $(filter-out FORCE,$^)
+
+$(ABSTRACT_FILES) &: $(OUT)/abstract.sum
+	$(call run,abstract,sh -c 'for corner in $(CORNERS); do CORNERS=$$corner $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done')
+
+abstract: $(ABSTRACT_FILES)
+
+# Views of hardened blocks come from their own level's run
+ifneq ($(BLOCKS),)
+$(BLOCK_VIEWS) &: FORCE
+	@$(foreach b,$(BLOCKS),$(MAKE) --no-print-directory LEVEL=$(b) abstract &&) true
+endif
+
+# Floorplan, placement and scan against the plan
+CHECK_STAGE ?= detail_place
+check: $(OUT)/$(CHECK_STAGE).odb
+	$(call run,check_floorplan,env CHECK_DB=$(OUT)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl)
+	@tail -3 $(OUT)/logs/check_floorplan.log
+
+clean:
+	rm -rf $(OUT)
+
+# Run a script of one's own in the level's settings
+SCRIPT ?=
+script:
+	$(OPENROAD) $(SCRIPT)
+
+# Show that each own check fails on a spoiled input
+GUARDS := constraint unconstrained macro supply
+BREAKS := pin orientation keepout chain layer utilization
+selftest: $(OUT)/$(CHECK_STAGE).odb
+	@passed=0; failed=0; \
+	for guard in $(GUARDS); do \
+		if GUARD=$$guard CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/guard_selftest.tcl > $(OUT)/logs/guard_$$guard.log 2>&1; then \
+			echo "FAIL  guard $$guard passed a spoiled design"; failed=$$((failed + 1)); \
+		else \
+			echo "pass  guard $$guard stops: $$(grep -m1 -i 'error' $(OUT)/logs/guard_$$guard.log | cut -c1-100)"; passed=$$((passed + 1)); \
+		fi; \
+	done; \
+	for item in $(BREAKS); do \
+		if CHECK_BREAK=$$item CHECK_DB=$(OUT)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/break_$$item.log 2>&1; then \
+			echo "FAIL  check_floorplan passed a spoiled $$item"; failed=$$((failed + 1)); \
+		else \
+			echo "pass  check_floorplan finds a spoiled $$item: $$(grep -m1 '^FAIL' $(OUT)/logs/break_$$item.log | cut -c1-90)"; passed=$$((passed + 1)); \
+		fi; \
+	done; \
+	echo "selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Continuous integration: sources, the partition through global placement,
+# the early sign-off of both levels and the own checks
+SIGNOFF_CI := build/signoff_ci
+ci:
+	signoff run signoff/kgde_eq.toml --only lock,design,bench --out $(SIGNOFF_CI)/kgde_eq
+	signoff run signoff/kgde_top.toml --only lock,design,bench --out $(SIGNOFF_CI)/kgde_top
+	$(MAKE) --no-print-directory LEVEL=kgde_eq build/kgde_eq/scan_stitch.odb
+	$(MAKE) --no-print-directory LEVEL=kgde_top synth
+	signoff run signoff/kgde_eq.toml --early build/kgde_eq/scan_stitch.odb --out $(SIGNOFF_CI)/kgde_eq.early
+	signoff run signoff/kgde_top.toml --early build/kgde_top/synth.v --out $(SIGNOFF_CI)/kgde_top.early
+	$(MAKE) --no-print-directory LEVEL=kgde_eq check CHECK_STAGE=scan_stitch
+	$(MAKE) --no-print-directory LEVEL=kgde_eq selftest CHECK_STAGE=scan_stitch

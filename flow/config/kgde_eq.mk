@@ -1,0 +1,56 @@
+# Equalizer partition settings
+
+# Design
+export DESIGN := kgde_eq
+export RTL_FILES := rtl/kgde_eq.v rtl/kgde_eq_control.v rtl/kgde_eq_correlator.v rtl/kgde_eq_fir.v \
+    rtl/kgde_eq_history.v rtl/kgde_eq_sequencer.v rtl/kgde_eq_taps.v rtl/kgde_clock_gate.v \
+    rtl/kgde_sine_table.v rtl/kgde_sram_2p.v rtl/kgde_sync.v rtl/kgde_reset_sync.v
+export SYNTH_BLACKBOXES :=
+export BLOCKS :=
+export CLOCK_PERIOD := 7.27
+export SDC_FILES := sdc/kgde_eq_func.sdc
+export SHIFT_SDC_FILES := sdc/kgde_eq_shift.sdc
+export SDC_SHARED := sdc/kgde_eq.sdc
+
+# Macros
+export MACRO_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist
+MACRO_VIEWS := $(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export MACRO_LEF := $(MACRO_VIEWS)
+export MACRO_LIBERTY := $(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_slow).lib)
+
+# Floorplan: cells and macros over the core, width over height
+export UTILIZATION := 0.52
+export ASPECT_RATIO := 1.6
+export CORE_MARGIN := 10.08
+
+# Macro column from the north, as instance path and orientation
+export MACRO_COLUMN := u_history.u_h0:R0 u_history.u_h1:MX u_taps.u_t0:R0 u_taps.u_t1:MX
+export MACRO_CHANNEL := 50
+export MACRO_HALO := 4
+
+# Pins by edge, as port patterns ('*' for the rest) and the centre of
+# their run as a fraction of the edge from its south or west end
+export PINS_WEST := rx_*
+export PINS_WEST_AT := 0.17
+export PINS_EAST := tx_*
+export PINS_EAST_AT := 0.17
+export PINS_SOUTH := *
+export PINS_SOUTH_AT := 0.5
+export PIN_PITCH := 2.0
+export PIN_LAYERS_HORIZONTAL := Metal3 Metal5
+export PIN_LAYERS_VERTICAL := Metal2 Metal4
+
+# Routing layers
+export SIGNAL_LAYERS := Metal1-Metal5
+
+# Power grid: rails, straps as layer:width:pitch:offset:spacing in um, the layer
+# pairs joined by vias, and the supply pins on the top strap layer
+export RAIL_WIDTH := 0.44
+export CORE_STRAPS := TopMetal1:2.2:76.8:19.2:2.0
+export CORE_CONNECTS := Metal1:TopMetal1
+export MACRO_STRAPS := Metal5:2.2:20.0:5.0
+export SUPPLY_PIN_LAYER := TopMetal1
+
+# Scan chains by clock port
+export SCAN_DOMAINS := clk:0-5
+export CASE_PORTS := scan_en scan_mode

@@ -1,0 +1,62 @@
+# Subsystem top settings
+
+# Design: the partition is a black box here and a hardened block below
+export DESIGN := kgde_top
+export RTL_FILES := $(sort $(wildcard rtl/*.v))
+export SYNTH_BLACKBOXES := kgde_eq
+export BLOCKS := kgde_eq
+export CLOCK_PERIOD := 7.27
+export SDC_FILES := sdc/kgde_top_func.sdc
+export SHIFT_SDC_FILES := sdc/kgde_top_shift.sdc
+export SDC_SHARED := sdc/kgde_top.sdc
+
+# Macros
+export MACRO_MASTERS := RM_IHPSG13_1P_256x32_c2_bm_bist
+export MACRO_LEF := $(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lef/$(m).lef) $(foreach b,$(BLOCKS),build/$(b)/$(b).lef)
+# The partition's SRAM is read too, only so that the black box's RTL resolves
+export MACRO_LIBERTY := $(foreach m,$(MACRO_MASTERS) RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_slow).lib)
+
+# Floorplan: blocks in two columns, the spine between them at the
+# utilization, and the die no flatter than the aspect limit
+export UTILIZATION := 0.52
+export ASPECT_LIMIT := 1.25
+export BLOCK_CHANNEL := 40
+export SPINE_MIN_HEIGHT := 300
+export CORE_MARGIN := 10.08
+
+# Blocks as instance:corner:orientation, stores as instance:block:orientation
+export BLOCK_PLACES := u_eq0:NW:R0 u_eq1:NE:R0 u_eq2:SW:MX u_eq3:SE:MX
+export STORE_PLACES := u_estimates.g_store[0].u_store:u_eq0:R0 u_estimates.g_store[1].u_store:u_eq1:R0 \
+    u_estimates.g_store[2].u_store:u_eq2:MX u_estimates.g_store[3].u_store:u_eq3:MX
+export STORE_GAP := 20
+export MACRO_HALO := 4
+
+# Pins by edge, as port patterns ('*' for the rest) and the centre of
+# their run as a fraction of the edge from its south or west end
+export PINS_WEST := clk rst_n rx*
+export PINS_WEST_AT := 0.5
+export PINS_EAST := tx* pilot* fit_*
+export PINS_EAST_AT := 0.5
+export PINS_NORTH := ring_* scan_* *
+export PINS_NORTH_AT := 0.5
+export PIN_PITCH := 2.0
+export PIN_LAYERS_HORIZONTAL := Metal3 Metal5
+export PIN_LAYERS_VERTICAL := Metal2 Metal4
+
+# Routing layers
+export SIGNAL_LAYERS := Metal1-TopMetal1
+
+# Power grid: rails, straps as layer:width:pitch:offset:spacing in um, the
+# layer pairs joined by vias, and the supply pins on the top strap layer.
+# TopMetal2 stays under 5 um wide, below the width that needs wider spacing.
+export RAIL_WIDTH := 0.44
+export CORE_STRAPS := TopMetal1:2.2:76.8:19.2:2.0 TopMetal2:4.0:80.0:20.0:4.0
+export CORE_CONNECTS := Metal1:TopMetal1 TopMetal1:TopMetal2
+export MACRO_STRAPS := Metal5:2.2:20.0:5.0
+export BLOCK_STRAPS := TopMetal2:4.0:40.0:10.0
+export BLOCK_SUPPLY_LAYER := TopMetal1
+export SUPPLY_PIN_LAYER := TopMetal2
+
+# Scan chains by clock port; chains 0 to 23 pass through the blocks
+export SCAN_DOMAINS := clk:24-29 ring_clk:30
+export CASE_PORTS := scan_en scan_mode

@@ -1,0 +1,58 @@
+# Logic synthesis
+yosys -import
+
+set top $::env(DESIGN)
+set out $::env(OUT)
+set liberty $::env(SYNTH_LIBERTY)
+set dont_use {}
+foreach cell $::env(DONT_USE) { lappend dont_use -dont_use $cell }
+
+# Read cells, macros and RTL
+foreach lib [concat $liberty $::env(MACRO_LIBERTY)] {
+    read_liberty -lib $lib
+}
+set blackboxes {}
+foreach module $::env(SYNTH_BLACKBOXES) { lappend blackboxes --blackboxed-module $module }
+read_slang --top $top {*}$blackboxes -I $::env(RTL_INCLUDE) {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# List the synchronizers' first stages for scan stitching; the frontend
+# flattens, so they are found by kgde_sync's register name
+tee -q -o $out/synchronizers.txt select -list w:*.stage1 w:stage1
+
+# Generic synthesis
+synth -top $top -flatten -run :fine
+synth -top $top -flatten -noabc -run fine:check
+opt -purge
+
+# Map flops and logic at the slow corner
+dfflibmap -liberty $liberty {*}$dont_use
+opt
+
+# Name flops after the registers they hold
+splitnets
+yosys rename -wire -suffix _reg t:sg13g2_*df*
+
+setundef -zero
+
+# Map for delay; ABC's default script gives slow logic on this kit
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell $::env(ABC_DRIVER)"
+puts $constraints "set_load $::env(ABC_LOAD)"
+close $constraints
+set period_ps [expr {int($::env(CLOCK_PERIOD) * 1000)}]
+abc -liberty $liberty {*}$dont_use -constr $out/abc.constr -D $period_ps \
+    -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+
+splitnets
+opt_clean -purge
+
+# Tie constants, one cell to be split by placement
+hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+insbuf -buf {*}$::env(PASS_BUFFER)
+
+# Report and write
+check -assert -mapped
+tee -q -o $out/synth_stat.txt stat -liberty $liberty
+tee -q -o $out/synth_stat.json stat -json -liberty $liberty
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

@@ -1,0 +1,385 @@
+# Floorplan, placement and scan check
+# Holds a placed database and the level's flow settings to the plan in the
+# specification. CHECK_DB names the database; CHECK_BREAK spoils one item of
+# it in memory first, to show that the check for that item fails.
+
+source flow/scripts/common.tcl
+read_libraries
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set level $::env(DESIGN)
+set failures 0
+set passes 0
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc verdict {item ok detail} {
+    if {$ok} {
+        incr ::passes
+        puts "pass  $item: $detail"
+    } else {
+        incr ::failures
+        puts "FAIL  $item: $detail"
+    }
+}
+
+# Plan from the specification
+set plan(kgde_eq,aspect) 1.6
+set plan(kgde_eq,utilization) 0.52
+set plan(kgde_eq,channel) 50.0
+set plan(kgde_eq,chains) [exec sed -n {s/.*KGDE_EQ_SCAN_CHAINS *\([0-9]*\).*/\1/p} rtl/kgde_params.vh]
+set plan(kgde_eq,macros) {u_history.u_h0 R0 u_history.u_h1 MX u_taps.u_t0 R0 u_taps.u_t1 MX}
+set plan(kgde_top,aspect_limit) 1.25
+set plan(kgde_top,channel) 40.0
+set plan(kgde_top,chains) [exec sed -n {s/.*KGDE_TOP_SCAN_CHAINS *\([0-9]*\).*/\1/p} rtl/kgde_params.vh]
+set plan(kgde_top,macros) {u_eq0 R0 u_eq1 R0 u_eq2 MX u_eq3 MX}
+set plan(max_chain) 400
+set plan(top_layer) [exec sed -n {s/^top_layer *= *"\(.*\)"/\1/p} signoff/$level.limits.toml]
+set plan(supply_layer) [exec sed -n {s/^top_supply_layer *= *"\(.*\)"/\1/p} signoff/$level.limits.toml]
+
+# Find a macro by the path of the instance above it
+proc macro_at {path} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[[$inst getMaster] isBlock] && ($name eq $path || [string first "$path." $name] == 0)} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
+# Spoil one item on request
+if {[info exists ::env(CHECK_BREAK)]} {
+    puts "spoiling: $::env(CHECK_BREAK)"
+    switch $::env(CHECK_BREAK) {
+        pin {
+            set bterm [lindex [$block getBTerms] 0]
+            set pin [lindex [$bterm getBPins] 0]
+            set box [lindex [$pin getBoxes] 0]
+            set layer [$box getTechLayer]
+            odb::dbBox_destroy $box
+            set die [$block getDieArea]
+            set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+            odb::dbBox_create $pin $layer [expr {[$die xMax] - 100}] $middle [$die xMax] [expr {$middle + 100}]
+        }
+        orientation {
+            set inst [macro_at [lindex $plan($level,macros) 0]]
+            $inst setPlacementStatus PLACED
+            $inst setOrient R180
+        }
+        keepout {
+            set inst [macro_at [lindex $plan($level,macros) 0]]
+            set box [$inst getBBox]
+            foreach cell [$block getInsts] {
+                if {![[$cell getMaster] isBlock]} {
+                    $cell setLocation [expr {[$box xMin] + 1000}] [expr {[$box yMin] + 1000}]
+                    break
+                }
+            }
+        }
+        chain {
+            foreach cell [$block getInsts] {
+                set scd [$cell findITerm SCD]
+                if {$scd ne "NULL" && [$scd getNet] ne "NULL"} {
+                    $scd disconnect
+                    break
+                }
+            }
+        }
+        layer {
+            set env(SIGNAL_LAYERS) Metal1-TopMetal2
+        }
+        utilization {
+            set env(UTILIZATION) 0.40
+        }
+        default {
+            error "nothing to spoil by $::env(CHECK_BREAK)"
+        }
+    }
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# Outline and utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+set ratio [expr {$die_width / $die_height}]
+if {$level eq "kgde_eq"} {
+    verdict aspect [expr {abs($ratio - $plan(kgde_eq,aspect)) < 0.01}] [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $ratio]
+    verdict "utilization setting" [expr {$::env(UTILIZATION) == $plan(kgde_eq,utilization)}] "$::env(UTILIZATION)"
+    verdict utilization [expr {$utilization >= $plan(kgde_eq,utilization) - 0.005 && $utilization <= $plan(kgde_eq,utilization) + 0.06}] \
+        [format "%.1f%% of the core, cells and macros, with placement's repairs" [expr {100 * $utilization}]]
+} else {
+    verdict aspect [expr {$ratio <= $plan(kgde_top,aspect_limit) && 1.0 / $ratio <= $plan(kgde_top,aspect_limit)}] [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $ratio]
+    verdict utilization 1 [format "%.1f%% of the core, blocks and stores included" [expr {100 * $utilization}]]
+}
+
+# Macro orientations and arrangement
+foreach {path orientation} $plan($level,macros) {
+    set inst [macro_at $path]
+    verdict "orientation $path" [expr {$inst ne "NULL" && [$inst getOrient] eq $orientation}] \
+        [expr {$inst eq "NULL" ? "missing" : [$inst getOrient]}]
+}
+if {$level eq "kgde_eq"} {
+    set boxes {}
+    foreach {path orientation} $plan(kgde_eq,macros) {
+        lappend boxes [[macro_at $path] getBBox]
+    }
+    lassign $boxes h0 h1 t0 t1
+    set centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
+    set centred 1
+    foreach box $boxes {
+        if {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre) > 0.5 * $dbu} {
+            set centred 0
+        }
+    }
+    verdict "column centred" $centred "east-west"
+    verdict "column north" [expr {[$h0 yMax] == [$core yMax]}] "H0 against the core's north edge"
+    set channels [list [um [expr {[$h0 yMin] - [$h1 yMax]}]] [um [expr {[$t0 yMin] - [$t1 yMax]}]]]
+    verdict channels [expr {[lindex $channels 0] == $plan(kgde_eq,channel) && [lindex $channels 1] == $plan(kgde_eq,channel)}] "$channels um"
+    verdict "column order" [expr {[$h0 yMin] > [$h1 yMin] && [$h1 yMin] > [$t0 yMin] && [$t0 yMin] > [$t1 yMin]}] "H0, H1, T0, T1 from the north"
+} else {
+    set nw [[macro_at u_eq0] getBBox]
+    set ne [[macro_at u_eq1] getBBox]
+    verdict "block channel" [expr {[um [expr {[$ne xMin] - [$nw xMax]}]] == $plan(kgde_top,channel)}] "[um [expr {[$ne xMin] - [$nw xMax]}]] um"
+}
+
+# Keep-outs: no cell in a macro or its halo
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set intruders 0
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        if {[$box xMax] > [$macro xMin] - $halo && [$box xMin] < [$macro xMax] + $halo && \
+            [$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo} {
+            incr intruders
+            break
+        }
+    }
+}
+verdict keep-outs [expr {$intruders == 0}] "$intruders cells within $::env(MACRO_HALO) um of a macro"
+
+# Pin sides: each port on its edge, near its planned place along it
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set side ""
+    foreach edge {west east north south} {
+        set variable PINS_[string toupper $edge]
+        if {![info exists ::env($variable)]} continue
+        foreach pattern $::env($variable) {
+            if {($pattern eq "*" && $side eq "") || ($pattern ne "*" && [string match $pattern $name])} {
+                set side $edge
+            }
+        }
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set at $::env(PINS_[string toupper $side]_AT)
+    switch $side {
+        west {set ok [expr {[$box xMin] == [$die xMin]}]; set along [expr {$y / [$die dy]}]}
+        east {set ok [expr {[$box xMax] == [$die xMax]}]; set along [expr {$y / [$die dy]}]}
+        north {set ok [expr {[$box yMax] == [$die yMax]}]; set along [expr {$x / [$die dx]}]}
+        south {set ok [expr {[$box yMin] == [$die yMin]}]; set along [expr {$x / [$die dx]}]}
+    }
+    if {!$ok || abs($along - $at) > 1.0 / 6.0} {
+        lappend misplaced $name
+    }
+}
+verdict "pin sides" [expr {[llength $misplaced] == 0}] \
+    [expr {[llength $misplaced] ? "off their edge or third: [lrange $misplaced 0 9]" : "every port on its edge, within the third planned"}]
+
+# Routing and supply layers against the limits
+set tech [ord::get_db_tech]
+set signal_top [lindex [split $::env(SIGNAL_LAYERS) -] end]
+verdict "signal layers" [expr {$signal_top eq $plan(top_layer)}] "$::env(SIGNAL_LAYERS), limit $plan(top_layer)"
+set top_level [[$tech findLayer $plan(top_layer)] getRoutingLevel]
+set supply_level [[$tech findLayer $plan(supply_layer)] getRoutingLevel]
+set high {}
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                lappend supply_pins [$layer getName]
+            } elseif {[$layer getRoutingLevel] > $top_level} {
+                lappend high [$bterm getName]
+            }
+        }
+    }
+}
+verdict "signal pin layers" [expr {![llength $high]}] "[llength $high] pins above $plan(top_layer)"
+set supply_pins [lsort -unique $supply_pins]
+verdict "supply pin layer" [expr {$supply_pins eq $plan(supply_layer)}] "$supply_pins"
+set grid_layers {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} {
+                lappend grid_layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+set grid_layers [lsort -unique $grid_layers]
+set above {}
+foreach layer $grid_layers {
+    if {[[$tech findLayer $layer] getRoutingLevel] > $supply_level} {
+        lappend above $layer
+    }
+}
+verdict "grid layers" [expr {![llength $above]}] "$grid_layers"
+
+# Scan chains: trace each from scan_in to scan_out
+proc loads_through_buffers {net} {
+    set found {}
+    if {$net eq "NULL"} {
+        return $found
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match *_buf_* $cell] || [string match *dlygate* $cell]} {
+            lappend found {*}[loads_through_buffers [[$inst findITerm X] getNet]]
+        } else {
+            lappend found $pin
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend found $bterm
+        }
+    }
+    return $found
+}
+
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next NULL
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+                foreach name {CLK A} {
+                    if {[set next [$driver findITerm $name]] ne "NULL"} break
+                }
+            }
+        }
+        if {$next eq "NULL"} break
+        set net [$next getNet]
+    }
+    return ""
+}
+
+set first_stages {}
+set listed [open $::env(OUT)/synchronizers.txt]
+foreach line [split [read $listed] "\n"] {
+    if {[string trim $line] eq ""} continue
+    set name [lindex [split $line /] end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            lappend first_stages [$pin getInst]
+        }
+    }
+}
+close $listed
+
+set domains {}
+foreach entry $::env(SCAN_DOMAINS) {
+    lassign [split $entry :] port range
+    lassign [split $range -] first last
+    if {$last eq ""} {
+        set last $first
+    }
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend domains $chain $port
+    }
+}
+verdict "chain count" [expr {$level ne "kgde_eq" || [dict size $domains] == $plan(kgde_eq,chains)}] "[dict size $domains] chains of the level's own"
+
+set stitched 0
+foreach {chain port} $domains {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set clocks {}
+    set ended ""
+    set broken ""
+    while {1} {
+        set loads [loads_through_buffers $net]
+        set scan_loads {}
+        foreach load $loads {
+            if {[string match *dbBTerm* $load]} {
+                if {[string match scan_out* [$load getName]]} {
+                    set ended [$load getName]
+                }
+            } elseif {[[$load getMTerm] getName] eq "SCD"} {
+                lappend scan_loads $load
+            }
+        }
+        if {$ended ne ""} break
+        if {[llength $scan_loads] != 1} {
+            set broken "[llength $scan_loads] scan inputs after [llength $flops] flops"
+            break
+        }
+        set inst [[lindex $scan_loads 0] getInst]
+        if {[lsearch -exact $flops $inst] >= 0} {
+            set broken "loop"
+            break
+        }
+        lappend flops $inst
+        lappend clocks [clock_port $inst]
+        set net [[$inst findITerm Q] getNet]
+    }
+    set clocks [lsort -unique $clocks]
+    set last_flop [lindex $flops end]
+    set ok [expr {$broken eq "" && $ended eq "scan_out\[$chain\]" && [llength $flops] <= $plan(max_chain) && $clocks eq $port \
+        && [lsearch -exact $first_stages $last_flop] < 0}]
+    verdict "chain $chain" $ok [expr {$broken ne "" ? $broken : "[llength $flops] flops on $clocks to $ended"}]
+    incr stitched [llength $flops]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        incr scan_flops
+    }
+}
+verdict "flops on chains" [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops"
+
+puts "$passes passed, $failures failed"
+if {$failures} {
+    exit 1
+}

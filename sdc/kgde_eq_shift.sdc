@@ -1,0 +1,4 @@
+# Equalizer partition, scan shift mode
+set clock_period 40.0
+set scan_value 1
+source sdc/kgde_eq.sdc
