@@ -18,6 +18,10 @@ sdc = ["sdc/kgde_eq_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The partition is tested inside the top's bench, which holds the estimate stores
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Partition boundary: 2 ns of each cycle inside the partition
 [[timing.port]]
 name = "*"
