@@ -1,0 +1,84 @@
+# Back end: clock tree to stream
+
+# Clock tree: leaves of 8 at most for the kit's fanout limit, and buffers
+# along the root's run
+export CTS_CLUSTER_SIZE := 8
+export CTS_BUFFER_DISTANCE := 100
+export CTS_ARGUMENTS :=
+
+# Timing repair after the tree and at global route
+export SETUP_MARGIN := 0.05
+export HOLD_MARGIN := 0.05
+export MAX_UTILIZATION := 70
+export PORT_ARRIVAL_LIMIT := 0.5
+
+# Global routing: adjustments as layer:fraction, and antenna repair
+export ROUTE_ADJUSTMENTS := Metal1:0.3 Metal2:0.3 Metal3:0.3 Metal4:0.3 Metal5:0.3
+export ROUTE_CONGESTION_ITERATIONS := 20
+export DIODE_CELL := sg13g2_antennanp
+export ANTENNA_ITERATIONS := 5
+export ANTENNA_MARGIN := 10
+
+# Detailed routing
+export ROUTE_END_ITERATION := 64
+
+# Fill
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Extraction
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Stream: the SRAMs' GDS holds empty placeholder cells
+STREAM_LEFS := $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF))
+STREAM_GDS := $(CELL_GDS) $(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/gds/$(m).gds) \
+    $(foreach b,$(BLOCKS),build/$(b)/final.gds)
+EMPTY_ALLOWED := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+KLAYOUT := klayout -zz
+
+# Stages from the tree to the final database
+BACKEND_FILES := flow/scripts/backend.tcl flow/backend.mk
+INPUT_cts := $(OUT)/detail_place.odb $(BACKEND_FILES)
+INPUT_post_cts := $(OUT)/cts.odb $(BACKEND_FILES)
+INPUT_global_route := $(OUT)/post_cts.odb $(BACKEND_FILES)
+INPUT_detail_route := $(OUT)/global_route.odb $(BACKEND_FILES)
+INPUT_fill := $(OUT)/detail_route.odb $(BACKEND_FILES)
+INPUT_final := $(OUT)/fill.odb $(BACKEND_FILES)
+BACKEND_STAGES := cts post_cts global_route detail_route fill final
+$(foreach s,$(BACKEND_STAGES),$(eval $(call stage,$(s))))
+
+.PHONY: route final gds abstract_final figures
+route: $(OUT)/detail_route.odb
+final: $(OUT)/final.odb
+gds: $(OUT)/final.gds $(OUT)/final.png figures
+
+# Stream, merging the cells' and macros' own layout
+$(OUT)/gds.sum: $(OUT)/final.odb flow/scripts/gds.py flow/backend.mk $(STREAM_GDS) FORCE | $(OUT)/logs
+	@$(STAMP) $@ "$(SETTINGS)" $(filter-out FORCE,$^)
+
+$(OUT)/final.gds: $(OUT)/gds.sum
+	$(call run,gds,$(KLAYOUT) -rd design=$(DESIGN) -rd def_file=$(OUT)/final.def -rd lef_files="$(STREAM_LEFS)" \
+	    -rd gds_files="$(STREAM_GDS)" -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd empty_allowed='$(EMPTY_ALLOWED)' -rd out_file=$@ -r flow/scripts/gds.py)
+	@tail -1 $(OUT)/logs/gds.log
+
+# Picture of the routed block
+$(OUT)/final.png: $(OUT)/final.gds flow/scripts/image.py
+	$(call run,image,$(KLAYOUT) -rd gds_file=$< -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp \
+	    -rd png_file=$@ -rd width=2400 -rd height=1600 -r flow/scripts/image.py)
+
+# Figures of each stage
+figures:
+	@cat $(foreach s,$(BACKEND_STAGES),$(wildcard $(OUT)/$(s).figures))
+
+# Abstract of the routed block, a session for each corner's view so that no
+# corner takes another's delays
+ABSTRACT_CORNERS := slow typ fast
+ABSTRACT_FINAL_FILES := $(OUT)/final/$(DESIGN).lef $(foreach c,$(ABSTRACT_CORNERS),$(OUT)/final/$(DESIGN)_$(c).lib)
+$(OUT)/abstract_final.sum: $(OUT)/final.odb flow/scripts/abstract_final.tcl $(BACKEND_FILES) $(STAGE_FILES) FORCE | $(OUT)/logs
+	@$(STAMP) $@ "$(SETTINGS)" $(filter-out FORCE,$^)
+
+$(ABSTRACT_FINAL_FILES) &: $(OUT)/abstract_final.sum
+	@mkdir -p $(OUT)/final
+	$(call run,abstract_final,sh -c 'for corner in $(ABSTRACT_CORNERS); do CORNERS=$$corner $(OPENROAD) flow/scripts/abstract_final.tcl || exit 1; done')
+
+abstract_final: $(ABSTRACT_FINAL_FILES)

@@ -1,0 +1,122 @@
+# Back-end procedures
+
+set ::stage_start [clock seconds]
+file mkdir $::env(OUT)/reports
+
+# Print and keep one line of figures for the stage: slack, area and run time
+proc record_stage {stage {extra {}}} {
+    set setup [sta::find_scene slow]
+    set hold [sta::find_scene fast]
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $setup max]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $setup max]]
+    set hold_worst [sta::time_sta_ui [sta::worst_slack_scene $hold min]]
+    set hold_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $hold min]]
+
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set cell_area 0.0
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        incr cells
+    }
+
+    set line [format "%-13s time %5d s  setup slow wns %7.3f tns %9.3f  hold fast wns %7.3f tns %8.3f  cells %6d  cell area %7.0f um2" \
+        $stage [expr {[clock seconds] - $::stage_start}] $worst $total $hold_worst $hold_total $cells $cell_area]
+    foreach {key value} $extra {
+        append line "  $key $value"
+    }
+    puts $line
+    set file [open $::out/$stage.figures w]
+    puts $file $line
+    close $file
+}
+
+# Report skew, and each port register's clock arrival against the mean of
+# all registers at every corner; fail when one is further off than the limit
+proc report_port_arrivals {limit} {
+    report_clock_skew -setup
+    report_clock_skew -hold
+
+    lassign [::clock_arrival::measure clk] name pins means
+    if {![dict size $means]} {
+        error "clk is not propagated"
+    }
+
+    # Find the registers that the ports' paths start or end at
+    set ports {}
+    foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+        set inst [[get_property $path endpoint] instance]
+        dict set ports [get_full_name $inst] input
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+        set inst [[get_property $path startpoint] instance]
+        dict set ports [get_full_name $inst] output
+    }
+
+    # Compare their arrivals with the mean
+    set worst 0.0
+    set spread {}
+    dict for {pin corners} $pins {
+        set inst [get_full_name [$pin instance]]
+        if {![dict exists $ports $inst]} continue
+        dict for {corner time} $corners {
+            set off [expr {($time - [dict get $means $corner]) * 1e9}]
+            dict lappend spread $corner $off
+            if {abs($off) > abs($worst)} {
+                set worst $off
+                set worst_at "$inst ([dict get $ports $inst], $corner)"
+            }
+        }
+    }
+    dict for {corner time} $means {
+        set offs [dict get $spread $corner]
+        puts [format "clock arrival %s: mean %.3f ns over %d registers, port registers %d, off the mean %.3f to %.3f ns" \
+            $corner [expr {$time * 1e9}] [dict size $pins] [llength $offs] \
+            [tcl::mathfunc::min {*}$offs] [tcl::mathfunc::max {*}$offs]]
+    }
+    puts [format "worst port register %.3f ns off the mean at %s" $worst $worst_at]
+    if {abs($worst) > $limit} {
+        error [format "port register %s is %.3f ns off the mean clock arrival, over %.3f ns" $worst_at $worst $limit]
+    }
+    return $worst
+}
+
+# Run global_route and return its total overflow
+proc route_with_overflow {args} {
+    utl::teeStringBegin
+    global_route {*}$args
+    set text [utl::teeStringEnd]
+    set overflow 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> count]} {
+            set overflow $count
+        }
+    }
+    return $overflow
+}
+
+# Extract the routed wires and time every corner with them; the database
+# loses the router's patches here, so save it first
+proc extract_wires {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Repair slew, load and fanout with the test ports free: their case analysis
+# makes the nets constant, and repair_design skips a constant net, which
+# left scan_en's 1,700 loads on one buffer
+proc repair_design_with_test_ports {} {
+    foreach port $::env(CASE_PORTS) {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design
+    foreach port $::env(CASE_PORTS) {
+        set_case_analysis $::scan_value [get_ports $port]
+    }
+}

@@ -1,0 +1,30 @@
+# Clock tree
+source flow/scripts/common.tcl
+source flow/scripts/backend.tcl
+open_stage detail_place
+set_dont_use $::env(DONT_USE)
+
+# Copy clock inverters to their loads so that the tree sees one polarity
+repair_clock_inverters
+
+# Build the tree behind the pin and both gates; the kit's fanout limit of 8
+# binds the leaves, and the root needs buffers along its run
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+    {*}$::env(CTS_ARGUMENTS)
+report_cts
+
+# Legalize the tree's buffers and join them to the supplies
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the tree as built, before the constraints follow it
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_port_arrivals $::env(PORT_ARRIVAL_LIMIT)
+report_design_area
+record_stage cts
+
+save_stage cts

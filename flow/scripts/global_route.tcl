@@ -1,0 +1,70 @@
+# Global routing
+source flow/scripts/common.tcl
+source flow/scripts/backend.tcl
+set ::clock_tree_built 1
+open_stage post_cts
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+# Put a diode beside each input port's first gate. The abstract carries no
+# antenna figures, so the top's wire into the pin is charged to that gate
+# unseen; the diode keeps it safe in the top's GDS.
+set diode [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    set load [lindex [$net getITerms] 0]
+    set inst [odb::dbInst_create $block $diode "port_diode_[$bterm getName]"]
+    lassign [[$load getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr diodes
+}
+puts "port diodes $diodes"
+detailed_placement
+global_connect
+
+# Set the layers and their adjustments
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
+    lassign [split $adjustment :] layer value
+    set_global_routing_layer_adjustment $layer $value
+}
+
+# Route, and stop after a few rounds of rip-up: a route that has not
+# converged by then did not converge in fifty either
+pin_access
+set overflow [route_with_overflow -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $out/reports/congestion.rpt -verbose]
+puts "overflow $overflow"
+
+# Repair with the routes' parasitics and route what moved
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design_with_test_ports
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+global_route -start_incremental
+detailed_placement
+set overflow [route_with_overflow -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt]
+puts "overflow after repair $overflow"
+global_connect
+
+# Repair antennas
+repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+global_connect
+check_antennas -report_file $out/reports/antennas_global_route.rpt
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3
+report_checks -path_delay min -scenes fast -digits 3
+report_port_arrivals $::env(PORT_ARRIVAL_LIMIT)
+report_design_area
+record_stage global_route [list overflow $overflow]
+
+write_guides $out/route.guide
+save_stage global_route
