@@ -80,7 +80,15 @@ module kgde_top_arbiter (
                 end else begin
                     fit_queued[q] <= offer & room;
                     if (offer && room) begin
-                        slots[7*tail +: 7]          <= offer_bin;
+                        // Constant slices per entry: a part-select with a variable index as a
+                        // target becomes a negative shift in the Yosys netlist, which Verilator
+                        // reads wrongly.
+                        case (tail)
+                        2'd0: slots[6:0] <= offer_bin;
+                        2'd1: slots[13:7] <= offer_bin;
+                        2'd2: slots[20:14] <= offer_bin;
+                        default: slots[27:21] <= offer_bin;
+                        endcase
                         held[q]                     <= held[q] & push[q];
                         held_bin[7*q +: 7]          <= push_bin[7*q +: 7];
                         if (!pop[q]) begin

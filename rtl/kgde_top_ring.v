@@ -96,6 +96,9 @@ module kgde_top_ring (
     wire [11:0] address   = {header[10:0], data_delay[0]};
     wire [31:0] word      = {payload[30:0], data_delay[0]};
 
+    // Port fields of a write
+    wire [19:0] port_fields = {payload[25:16], payload[11:8], payload[7:4], payload[1:0]};
+
     // Fixed 16-cycle delay line
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
@@ -192,8 +195,16 @@ module kgde_top_ring (
             end
             if (write_pending && !load_busy) begin
                 write_pending <= 1'b0;
+                // Constant slices per port: a part-select with a variable index as a
+                // target becomes a negative shift in the Yosys netlist, which Verilator
+                // reads wrongly.
                 if (write_address[11:2] == 10'd0) begin
-                    shadow_port[20*write_address[1:0] +: 20] <= {payload[25:16], payload[11:8], payload[7:4], payload[1:0]};
+                    case (write_address[1:0])
+                    2'd0: shadow_port[19:0] <= port_fields;
+                    2'd1: shadow_port[39:20] <= port_fields;
+                    2'd2: shadow_port[59:40] <= port_fields;
+                    default: shadow_port[79:60] <= port_fields;
+                    endcase
                 end
                 if (write_address == 12'd4) begin
                     shadow_sweep <= {payload[19:16], payload[15:8], payload[0]};
