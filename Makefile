@@ -7,7 +7,7 @@ include flow/config/$(LEVEL).mk
 
 export OUT := build/$(LEVEL)
 CONFIG := flow/config/common.mk flow/config/$(LEVEL).mk
-SETTINGS = threads=$(THREADS) corners=$(CORNERS)
+SETTINGS = corners=$(CORNERS)
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -q
 STAMP := scripts/stamp
@@ -38,7 +38,7 @@ synth: $(OUT)/synth.v
 
 # Physical stages, each from the database of the one before
 BLOCK_VIEWS := $(foreach b,$(BLOCKS),build/$(b)/$(b).lef $(foreach c,$(CORNERS),build/$(b)/$(b)_$(c).lib))
-INPUT_scan_replace := $(OUT)/synth.v
+INPUT_scan_replace := $(OUT)/synth.v $(BLOCK_VIEWS)
 INPUT_floorplan := $(OUT)/scan_replace.odb $(BLOCK_VIEWS)
 INPUT_macro_place := $(OUT)/floorplan.odb
 INPUT_pin_place := $(OUT)/macro_place.odb
@@ -69,7 +69,7 @@ $(OUT)/report.sum: $(OUT)/detail_place.odb flow/scripts/report.tcl $(STAGE_FILES
 	@$(STAMP) $@ "$(SETTINGS)" $(filter-out FORCE,$^)
 
 $(OUT)/timing_func.rpt $(OUT)/timing_shift.rpt &: $(OUT)/report.sum
-	$(call run,report_func,env MODE=func REPORT_SDC="$(SDC_FILES)" $(OPENROAD) flow/scripts/report.tcl)
+	$(call run,report_func,env MODE=func REPORT_SDC="$(SDC_FILES)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/report.tcl)
 	$(call run,report_shift,env MODE=shift REPORT_SDC="$(SHIFT_SDC_FILES)" $(OPENROAD) flow/scripts/report.tcl)
 	@grep -h "^worst\|^total" $(OUT)/timing_func.rpt $(OUT)/timing_shift.rpt
 
@@ -86,10 +86,13 @@ $(ABSTRACT_FILES) &: $(OUT)/abstract.sum
 
 abstract: $(ABSTRACT_FILES)
 
-# Views of hardened blocks come from their own level's run
+# Views of hardened blocks come from their own level's run. Clear this
+# level's settings from the environment first: a block's configuration
+# leaves some of them unset, and would take this level's values.
 ifneq ($(BLOCKS),)
+LEVEL_SETTINGS := $(shell sed -n 's/^export \([A-Za-z_]*\) .*/\1/p' flow/config/$(LEVEL).mk)
 $(BLOCK_VIEWS) &: FORCE
-	@$(foreach b,$(BLOCKS),$(MAKE) --no-print-directory LEVEL=$(b) abstract &&) true
+	@$(foreach b,$(BLOCKS),env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE) --no-print-directory LEVEL=$(b) abstract &&) true
 endif
 
 # Floorplan, placement and scan against the plan
@@ -108,7 +111,7 @@ script:
 
 # Show that each own check fails on a spoiled input
 GUARDS := constraint unconstrained macro supply
-BREAKS := pin orientation keepout chain layer utilization
+BREAKS := pin orientation keepout chain layer utilization $(if $(BLOCKS),store aspect)
 selftest: $(OUT)/$(CHECK_STAGE).odb
 	@passed=0; failed=0; \
 	for guard in $(GUARDS); do \

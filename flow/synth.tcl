@@ -51,6 +51,25 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 insbuf -buf {*}$::env(PASS_BUFFER)
 
+# Drop the black boxes' parameters, which OpenROAD's netlist reader rejects;
+# the hardened block is built with the same defaults
+foreach module $::env(SYNTH_BLACKBOXES) {
+    tee -q -o $out/blackbox.txt dump t:$module
+    set file [open $out/blackbox.txt]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $file]] {
+        lappend names $name
+    }
+    close $file
+    set unset {}
+    foreach name [lsort -unique $names] {
+        lappend unset -unset $name
+    }
+    if {[llength $unset]} {
+        setparam {*}$unset t:$module
+    }
+}
+
 # Report and write
 check -assert -mapped
 tee -q -o $out/synth_stat.txt stat -liberty $liberty

@@ -36,6 +36,11 @@ set plan(kgde_top,aspect_limit) 1.25
 set plan(kgde_top,channel) 40.0
 set plan(kgde_top,chains) [exec sed -n {s/.*KGDE_TOP_SCAN_CHAINS *\([0-9]*\).*/\1/p} rtl/kgde_params.vh]
 set plan(kgde_top,macros) {u_eq0 R0 u_eq1 R0 u_eq2 MX u_eq3 MX}
+set plan(kgde_top,corners) {u_eq0 NW u_eq1 NE u_eq2 SW u_eq3 SE}
+set plan(kgde_top,utilization) 0.52
+set plan(kgde_top,stores) {0 R0 1 R0 2 MX 3 MX}
+set plan(kgde_top,pins) {west {clk rst_n rx*} east {tx* pilot* fit_*} north {ring_* scan_*}}
+set plan(kgde_top,domains) {24 clk 25 clk 26 clk 27 clk 28 clk 29 clk 30 ring_clk}
 set plan(max_chain) 400
 set plan(top_layer) [exec sed -n {s/^top_layer *= *"\(.*\)"/\1/p} signoff/$level.limits.toml]
 set plan(supply_layer) [exec sed -n {s/^top_supply_layer *= *"\(.*\)"/\1/p} signoff/$level.limits.toml]
@@ -92,6 +97,15 @@ if {[info exists ::env(CHECK_BREAK)]} {
         layer {
             set env(SIGNAL_LAYERS) Metal1-TopMetal2
         }
+        store {
+            set inst [macro_at "u_estimates.g_store\[0\].u_store"]
+            $inst setPlacementStatus PLACED
+            $inst setOrient MX
+        }
+        aspect {
+            set die [$block getDieArea]
+            $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] - [$die dy] / 8}]]
+        }
         utilization {
             set env(UTILIZATION) 0.40
         }
@@ -127,7 +141,7 @@ if {$level eq "kgde_eq"} {
         [format "%.1f%% of the core, cells and macros, with placement's repairs" [expr {100 * $utilization}]]
 } else {
     verdict aspect [expr {$ratio <= $plan(kgde_top,aspect_limit) && 1.0 / $ratio <= $plan(kgde_top,aspect_limit)}] [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $ratio]
-    verdict utilization 1 [format "%.1f%% of the core, blocks and stores included" [expr {100 * $utilization}]]
+    verdict "utilization setting" [expr {$::env(UTILIZATION) == $plan(kgde_top,utilization)}] "$::env(UTILIZATION)"
 }
 
 # Macro orientations and arrangement
@@ -155,12 +169,92 @@ if {$level eq "kgde_eq"} {
     verdict channels [expr {[lindex $channels 0] == $plan(kgde_eq,channel) && [lindex $channels 1] == $plan(kgde_eq,channel)}] "$channels um"
     verdict "column order" [expr {[$h0 yMin] > [$h1 yMin] && [$h1 yMin] > [$t0 yMin] && [$t0 yMin] > [$t1 yMin]}] "H0, H1, T0, T1 from the north"
 } else {
-    set nw [[macro_at u_eq0] getBBox]
-    set ne [[macro_at u_eq1] getBBox]
-    verdict "block channel" [expr {[um [expr {[$ne xMin] - [$nw xMax]}]] == $plan(kgde_top,channel)}] "[um [expr {[$ne xMin] - [$nw xMax]}]] um"
+    # Blocks in the core's corners, two columns apart by the channel
+    set corners_ok 1
+    foreach {path corner} $plan(kgde_top,corners) {
+        set box [[macro_at $path] getBBox]
+        set x_edge [expr {[string match *W $corner] ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]}]
+        set y_edge [expr {[string match N* $corner] ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+        if {!$x_edge || !$y_edge} {
+            set corners_ok 0
+        }
+        set block_box($corner) $box
+    }
+    verdict "block corners" $corners_ok "u_eq0 to u_eq3 at the north-west, north-east, south-west and south-east corners"
+    # Round the channel up to the site grid, which keeps the blocks' pins on the top's tracks
+    set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+    set channels [list [um [expr {[$block_box(NE) xMin] - [$block_box(NW) xMax]}]] [um [expr {[$block_box(SE) xMin] - [$block_box(SW) xMax]}]]]
+    set channel_ok 1
+    foreach channel $channels {
+        if {$channel < $plan(kgde_top,channel) || $channel >= $plan(kgde_top,channel) + $site_width} {
+            set channel_ok 0
+        }
+    }
+    verdict "block channel" $channel_ok "$channels um, $plan(kgde_top,channel) um to the site grid"
+
+    # Spine: the top's own cells and stores at the utilization, taller
+    # only where the die would be flatter than the aspect limit
+    puts "checking the spine"
+    set spine_bottom [expr {max([$block_box(SW) yMax], [$block_box(SE) yMax])}]
+    set spine_top [expr {min([$block_box(NW) yMin], [$block_box(NE) yMin])}]
+    set spine_area [expr {[um [$core dx]] * [um [expr {$spine_top - $spine_bottom}]]}]
+    set own_area 0.0
+    set partition [[macro_at u_eq0] getMaster]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {$master ne $partition} {
+            set own_area [expr {$own_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    set spine_height [um [expr {$spine_top - $spine_bottom}]]
+    set sized [expr {$own_area / $plan(kgde_top,utilization) / [um [$core dx]]}]
+    set flattest [expr {$die_width / $plan(kgde_top,aspect_limit) - ($die_height - $spine_height)}]
+    set needed [expr {max($sized, $flattest)}]
+    set row [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    verdict "spine height" [expr {$spine_height >= $flattest - 1.0 && $own_area / $spine_area <= $plan(kgde_top,utilization) + 0.06 \
+        && $spine_height <= $needed + 2.0 * $row}] \
+        [format "%.1f um, %.1f um at the utilization, %.1f um for the aspect limit, %.1f%% used" $spine_height $sized $flattest [expr {100.0 * $own_area / $spine_area}]]
+
+    # Stores on the spine's long sides, pins toward its centre line, each
+    # between its block's interface pins and the core's centre
+    set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+    set centre_y [expr {($spine_bottom + $spine_top) / 2.0}]
+    set gap [expr {($::env(STORE_GAP) + $::env(MACRO_HALO)) * $dbu}]
+    foreach {port orientation} $plan(kgde_top,stores) {
+        set path "u_estimates.g_store\[$port\].u_store"
+        set store [macro_at $path]
+        set owner [macro_at u_eq$port]
+        set owner_box [$owner getBBox]
+        if {$store eq "NULL"} {
+            verdict "store $port" 0 missing
+            continue
+        }
+        set box [$store getBBox]
+        set north [expr {[$owner_box yMin] >= $spine_top}]
+        set edge [expr {$north ? [$owner_box yMin] : [$owner_box yMax]}]
+        set pins {}
+        foreach iterm [$owner getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin_box [$iterm getBBox]
+            if {[$pin_box yMin] == $edge || [$pin_box yMax] == $edge} {
+                lappend pins [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+            }
+        }
+        set pins_x [expr {[llength $pins] ? ([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2.0 : 0.0}]
+        set low [expr {min($pins_x, $centre_x)}]
+        set high [expr {max($pins_x, $centre_x)}]
+        set inside [expr {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top}]
+        set against [expr {$north ? $edge - [$box yMax] <= $gap : [$box yMin] - $edge <= $gap}]
+        set facing [expr {$north ? [$box yMax] > $centre_y && [$store getOrient] eq "R0" : [$box yMin] < $centre_y && [$store getOrient] eq "MX"}]
+        set between [expr {[$box xMin] >= $low && [$box xMax] <= $high}]
+        verdict "store $port" [expr {[llength $pins] && $inside && $against && $facing && $between && [$store getOrient] eq $orientation}] \
+            [format "%s at %.1f %.1f um, %.1f um from u_eq%s, between x %.1f and %.1f um" [$store getOrient] [um [$box xMin]] [um [$box yMin]] \
+                [um [expr {$north ? $edge - [$box yMax] : [$box yMin] - $edge}]] $port [um $low] [um $high]]
+    }
 }
 
 # Keep-outs: no cell in a macro or its halo
+puts "checking keep-outs"
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set intruders 0
 set macros {}
@@ -182,11 +276,23 @@ foreach inst [$block getInsts] {
 }
 verdict keep-outs [expr {$intruders == 0}] "$intruders cells within $::env(MACRO_HALO) um of a macro"
 
-# Pin sides: each port on its edge, near its planned place along it
-set misplaced {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set name [$bterm getName]
+puts "checking pins"
+# Pin sides: each port on its edge, near its planned place along it. The
+# partition's plan is its settings; the top's is the specification's: the
+# west and east ports within the spine, the north ones within a sixth of
+# the die's width of its centre.
+proc planned_side {name} {
+    global level plan
+    if {$level eq "kgde_top"} {
+        foreach {edge patterns} $plan(kgde_top,pins) {
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    return $edge
+                }
+            }
+        }
+        return ""
+    }
     set side ""
     foreach edge {west east north south} {
         set variable PINS_[string toupper $edge]
@@ -197,22 +303,39 @@ foreach bterm [$block getBTerms] {
             }
         }
     }
+    return $side
+}
+
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set side [planned_side $name]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set at $::env(PINS_[string toupper $side]_AT)
     switch $side {
         west {set ok [expr {[$box xMin] == [$die xMin]}]; set along [expr {$y / [$die dy]}]}
         east {set ok [expr {[$box xMax] == [$die xMax]}]; set along [expr {$y / [$die dy]}]}
         north {set ok [expr {[$box yMax] == [$die yMax]}]; set along [expr {$x / [$die dx]}]}
         south {set ok [expr {[$box yMin] == [$die yMin]}]; set along [expr {$x / [$die dx]}]}
+        default {set ok 0; set along 0.0}
     }
-    if {!$ok || abs($along - $at) > 1.0 / 6.0} {
+    if {$level eq "kgde_top"} {
+        if {$side in {west east}} {
+            set ok [expr {$ok && $y > $spine_bottom && $y < $spine_top}]
+        } else {
+            set ok [expr {$ok && abs($along - 0.5) <= 1.0 / 6.0}]
+        }
+    } elseif {$side ne ""} {
+        set ok [expr {$ok && abs($along - $::env(PINS_[string toupper $side]_AT)) <= 1.0 / 6.0}]
+    }
+    if {!$ok} {
         lappend misplaced $name
     }
 }
 verdict "pin sides" [expr {[llength $misplaced] == 0}] \
-    [expr {[llength $misplaced] ? "off their edge or third: [lrange $misplaced 0 9]" : "every port on its edge, within the third planned"}]
+    [expr {[llength $misplaced] ? "off their edge or place: [lrange $misplaced 0 9]" : "every port on its edge, at its planned place"}]
 
 # Routing and supply layers against the limits
 set tech [ord::get_db_tech]
@@ -255,6 +378,37 @@ foreach layer $grid_layers {
     }
 }
 verdict "grid layers" [expr {![llength $above]}] "$grid_layers"
+
+# Wide TopMetal2 lines keep 5 um from their neighbours over a long parallel run
+set lines {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                lappend lines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set close 0
+set count [llength $lines]
+for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $lines $i] ax1 ay1 ax2 ay2
+    set a_width [expr {min($ax2 - $ax1, $ay2 - $ay1)}]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $lines $j] bx1 by1 bx2 by2
+        set b_width [expr {min($bx2 - $bx1, $by2 - $by1)}]
+        if {max($a_width, $b_width) <= 5.0 * $dbu} continue
+        set run_x [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+        set run_y [expr {min($ay2, $by2) - max($ay1, $by1)}]
+        set run [expr {max($run_x, $run_y)}]
+        set spacing [expr {max(max($ax1, $bx1) - min($ax2, $bx2), max($ay1, $by1) - min($ay2, $by2))}]
+        if {$run > 50.0 * $dbu && $spacing >= 0 && $spacing < 5.0 * $dbu} {
+            incr close
+        }
+    }
+}
+verdict "wide TopMetal2 spacing" [expr {$close == 0}] "$close pairs of lines over 5 um wide closer than 5 um over 50 um, of $count lines"
 
 # Scan chains: trace each from scan_in to scan_out
 proc loads_through_buffers {net} {
@@ -329,7 +483,33 @@ foreach entry $::env(SCAN_DOMAINS) {
         lappend domains $chain $port
     }
 }
-verdict "chain count" [expr {$level ne "kgde_eq" || [dict size $domains] == $plan(kgde_eq,chains)}] "[dict size $domains] chains of the level's own"
+if {$level eq "kgde_eq"} {
+    verdict "chain count" [expr {[dict size $domains] == $plan(kgde_eq,chains)}] "[dict size $domains] chains of the level's own"
+} else {
+    set own [expr {$plan(kgde_top,chains) - 4 * $plan(kgde_eq,chains)}]
+    verdict "chain count" [expr {[dict size $domains] == $own && [lsort -stride 2 -integer $domains] eq $plan(kgde_top,domains)}] \
+        "[dict size $domains] chains of the level's own: $domains"
+
+    # Chains through the partitions: chain 6p + c is chain c of u_eq<p>
+    set wrong {}
+    for {set port 0} {$port < 4} {incr port} {
+        set inst [macro_at u_eq$port]
+        for {set chain 0} {$chain < $plan(kgde_eq,chains)} {incr chain} {
+            set outer [expr {$port * $plan(kgde_eq,chains) + $chain}]
+            set loads [loads_through_buffers [[$block findBTerm "scan_in\[$outer\]"] getNet]]
+            set into [expr {[llength $loads] == 1 && ![string match *dbBTerm* [lindex $loads 0]] \
+                && [[lindex $loads 0] getInst] eq $inst && [[[lindex $loads 0] getMTerm] getName] eq "scan_in\[$chain\]"}]
+            set loads [loads_through_buffers [[$inst findITerm "scan_out\[$chain\]"] getNet]]
+            set out_of [expr {[llength $loads] == 1 && [string match *dbBTerm* [lindex $loads 0]] \
+                && [[lindex $loads 0] getName] eq "scan_out\[$outer\]"}]
+            if {!$into || !$out_of} {
+                lappend wrong $outer
+            }
+        }
+    }
+    verdict "partition chains" [expr {![llength $wrong]}] \
+        [expr {[llength $wrong] ? "chains not through their partition: $wrong" : "chains 0 to [expr {4 * $plan(kgde_eq,chains) - 1}] each through its partition's chain"}]
+}
 
 set stitched 0
 foreach {chain port} $domains {

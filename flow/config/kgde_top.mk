@@ -49,12 +49,13 @@ export SIGNAL_LAYERS := Metal1-TopMetal1
 # Power grid: rails, straps as layer:width:pitch:offset:spacing in um, the
 # layer pairs joined by vias, and the supply pins on the top strap layer.
 # TopMetal2 stays under 5 um wide, below the width that needs wider spacing.
+# The core's TopMetal2 straps cross the blocks and join their TopMetal1
+# supply pins by vias alone.
 export RAIL_WIDTH := 0.44
 export CORE_STRAPS := TopMetal1:2.2:76.8:19.2:2.0 TopMetal2:4.0:80.0:20.0:4.0
 export CORE_CONNECTS := Metal1:TopMetal1 TopMetal1:TopMetal2
 export MACRO_STRAPS := Metal5:2.2:20.0:5.0
-export BLOCK_STRAPS := TopMetal2:4.0:40.0:10.0
-export BLOCK_SUPPLY_LAYER := TopMetal1
+export BLOCK_CONNECTS := TopMetal1:TopMetal2
 export SUPPLY_PIN_LAYER := TopMetal2
 
 # Scan chains by clock port; chains 0 to 23 pass through the blocks

@@ -88,7 +88,7 @@ if {$::env(BLOCKS) eq ""} {
         set inst [find_macro $path]
         lassign [master_size $inst] width height
         set owner_box [[[ord::get_db_block] findInst $owner] getBBox]
-        set pins_x [expr {($owner_box xMin + $owner_box xMax) / 2.0 / $dbu}]
+        set pins_x [expr {([$owner_box xMin] + [$owner_box xMax]) / 2.0 / $dbu}]
         set x [expr {($pins_x + $centre) / 2.0 - $width / 2.0}]
         if {$orientation eq "R0"} {
             set y [expr {[$owner_box yMin] / double($dbu) - $::env(STORE_GAP) - $height}]

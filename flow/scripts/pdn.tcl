@@ -16,9 +16,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the vertical straps above it through a via stack
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
+# Extend only the supply pin layer's straps to the die edge, where they become the pins
 foreach strap $::env(CORE_STRAPS) {
     lassign [split $strap :] layer width pitch offset spacing
-    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -spacing $spacing -extend_to_boundary
+    set extend [expr {$layer eq $::env(SUPPLY_PIN_LAYER) ? "-extend_to_boundary" : ""}]
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -spacing $spacing {*}$extend
 }
 foreach pair $::env(CORE_CONNECTS) {
     add_pdn_connect -grid core -layers [split $pair :]
@@ -36,14 +38,12 @@ foreach master $::env(MACRO_MASTERS) {
     add_pdn_connect -grid $master -layers {Metal5 TopMetal1}
 }
 
-# Block grids: straps over each block joined to its supply pins
+# Block grids: vias from the core's straps down to each block's supply pins
 foreach master $::env(BLOCKS) {
     define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE \
         -halo [lrepeat 4 $::env(MACRO_HALO)] -grid_over_boundary
-    foreach strap $::env(BLOCK_STRAPS) {
-        lassign [split $strap :] layer width pitch offset
-        add_pdn_stripe -grid $master -layer $layer -width $width -pitch $pitch -offset $offset
-        add_pdn_connect -grid $master -layers [list $::env(BLOCK_SUPPLY_LAYER) $layer]
+    foreach pair $::env(BLOCK_CONNECTS) {
+        add_pdn_connect -grid $master -layers [split $pair :]
     }
 }
 

@@ -16,6 +16,33 @@ foreach port $::env(CASE_PORTS) {
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Move the buffers of the north ports to the channel's south end. Their
+# nets then run down the channel between the block columns, and repair
+# puts its repeaters there and not over the blocks, which have no rows.
+if {$::env(BLOCKS) ne ""} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set mouth_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set mouth_y [$die yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > [[$block getCoreArea] yMin]} {
+            set mouth_y [expr {min($mouth_y, [[$inst getBBox] yMin] - round($::env(MACRO_HALO) * $dbu))}]
+        }
+    }
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getBBox] yMax] != [$die yMax] || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![string match *buf* [[$inst getMaster] getName]]} continue
+            $inst setLocation [expr {$mouth_x - [[$inst getMaster] getWidth] / 2}] [expr {$mouth_y - [[$inst getMaster] getHeight]}]
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    puts "moved $moved north port buffers to [expr {double($mouth_x) / $dbu}] [expr {double($mouth_y) / $dbu}] um"
+}
+
 estimate_parasitics -placement
 repair_design
 

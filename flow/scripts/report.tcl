@@ -43,3 +43,8 @@ dict for {key count} $groups {
     puts $file [format "%6d  %-30s -> %s" $count {*}$key]
 }
 close $file
+
+# Save a picture of the placed layout once, with the functional report
+if {$::env(MODE) eq "func"} {
+    save_image -width 2000 $out/place.png
+}
