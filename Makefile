@@ -130,15 +130,18 @@ selftest: $(OUT)/$(CHECK_STAGE).odb
 	done; \
 	echo "selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Continuous integration: sources, the partition through global placement,
-# the early sign-off of both levels and the own checks
+# Continuous integration: sources, bench and mutants, the partition through
+# placement, the early sign-off of both levels and the own checks
 SIGNOFF_CI := build/signoff_ci
 ci:
-	signoff run signoff/kgde_eq.toml --only lock,design,bench --out $(SIGNOFF_CI)/kgde_eq
-	signoff run signoff/kgde_top.toml --only lock,design,bench --out $(SIGNOFF_CI)/kgde_top
-	$(MAKE) --no-print-directory LEVEL=kgde_eq build/kgde_eq/scan_stitch.odb
+	signoff run signoff/kgde_eq.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/kgde_eq
+	signoff run signoff/kgde_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/kgde_top
+	$(MAKE) --no-print-directory LEVEL=kgde_eq build/kgde_eq/detail_place.odb
 	$(MAKE) --no-print-directory LEVEL=kgde_top synth
-	signoff run signoff/kgde_eq.toml --early build/kgde_eq/scan_stitch.odb --out $(SIGNOFF_CI)/kgde_eq.early
+	signoff run signoff/kgde_eq.toml --early build/kgde_eq/detail_place.odb --out $(SIGNOFF_CI)/kgde_eq.early
 	signoff run signoff/kgde_top.toml --early build/kgde_top/synth.v --out $(SIGNOFF_CI)/kgde_top.early
-	$(MAKE) --no-print-directory LEVEL=kgde_eq check CHECK_STAGE=scan_stitch
-	$(MAKE) --no-print-directory LEVEL=kgde_eq selftest CHECK_STAGE=scan_stitch
+	$(MAKE) --no-print-directory LEVEL=kgde_eq check CHECK_STAGE=detail_place
+	$(MAKE) --no-print-directory LEVEL=kgde_eq selftest CHECK_STAGE=detail_place
+
+# Stages after placement
+include flow/backend.mk

@@ -31,6 +31,14 @@ output_ns = [0.0, 5.27]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 38.0]
+output_ns = [0.0, 38.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -23,9 +23,46 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "kgde_eq"
-lef = "build/kgde_eq/abstract/kgde_eq.lef"
+lef = "build/kgde_eq/final/kgde_eq.lef"
 gds = "build/kgde_eq/final.gds"
-lib = { slow = "build/kgde_eq/abstract/kgde_eq_slow.lib", typical = "build/kgde_eq/abstract/kgde_eq_typ.lib", fast = "build/kgde_eq/abstract/kgde_eq_fast.lib" }
+lib = { slow = "build/kgde_eq/final/kgde_eq_slow.lib", typical = "build/kgde_eq/final/kgde_eq_typ.lib", fast = "build/kgde_eq/final/kgde_eq_fast.lib" }
+
+# Budgets in shift as in func, so that shift timing is no easier at the pins
+[[timing.port]]
+name = ["rx*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["tx*", "fit_*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["pilot*"]
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+# Scan pins from the tester: half a cycle in func, half the shift period in shift
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.635]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.635]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "*"

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at the slow corner
+(1.08 V, 125 C) in mode ``func`` unless a column says otherwise; setup and
+hold before the clock tree are with ideal clocks and estimated wires. Area is
+the standard-cell area without macros. A record of each run is in the file
+named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``correlators.rst``
+     - both
+     - synthesis at CORRELATORS 1, 2, 3
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 243,063 (partition at 1)
+   * - ``eq_place_1.rst``
+     - kgde_eq
+     - detailed placement
+     - -0.286
+     - -1.297
+     - -0.480 (ideal clock)
+     - none
+     - none
+     - 270,028
+   * - ``eq_route_1.rst``
+     - kgde_eq
+     - clock tree; global route stopped
+     - -0.008 (after tree)
+     - -0.008
+     - +0.041 (fast)
+     - 6,976 (not converged)
+     - not reached
+     - 328,827
+   * - ``top_place_1.rst``
+     - kgde_top
+     - detailed placement
+     - -0.043
+     - -0.124
+     - -0.522 (ideal clock)
+     - none
+     - none
+     - see record
+   * - ``bench_1.rst``
+     - both
+     - RTL testbench and mutants
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
