@@ -48,6 +48,9 @@ sign the design off. The project writes no copy of its checks.
 
 ## Use
 
+The test command is `make ci`. `.ci/run` installs what the project's own
+scripts need and calls it on a clean checkout.
+
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, lock and design checks of both levels, the partition through global placement with its guards, `signoff run --early` on both levels, the floorplan and scan check and the guards' self-test |
