@@ -43,15 +43,16 @@ First review
      - serious
      - The step is rounded to nearest and is at least one LSB while the tap
        and the fit differ.
-     - ``+test=review`` (one fit written repeatedly at every ``cfg_leak``)
+     - ``+test=workload`` (bins written twice at every ``cfg_leak``, each
+       step checked against the rule)
    * - R4
      - With the partition clock gate closed, initialization never ran and
        pilot commands and tap writes reached gated flops and were lost.
      - serious
      - Pilot-reference and tap-bus port flops are on the free clock, and the
        gate opens for initialization and pending commands.
-     - ``+test=reset`` (ready with no traffic), ``+test=review`` (commands
-       after a long gap)
+     - ``+test=reset`` and ``+test=ring`` (ready with no traffic),
+       ``+test=review`` (pilot commands to a silent port)
    * - R5
      - A dwell on a port whose traffic had stopped waited for markers that
        never came, stalling every port and holding every clock gate open.

@@ -68,8 +68,8 @@ A reset of the ring domain alone:
   in use;
 * when it ends, copies the ``clk``-side configuration back into the shadow
   registers before the node acts on any frame. Frames that arrive during the
-  copy (at most 16 ``ring_clk`` cycles) are passed on unchanged and are not
-  acted on. A later write therefore loads the running values of every
+  copy (at most 16 ``ring_clk`` cycles) are passed on as any frame is, with
+  only ``hop`` decremented, and are not acted on. A later write therefore loads the running values of every
   register it does not change.
 
 Initialization
@@ -203,7 +203,7 @@ loaded correlator, and ``pref_abort`` ends every armed dwell with no estimate.
 Each armed correlator runs its own copy of the spine oscillator. Let the
 pilot pins hold sample 0 of the dwell in cycle c0 (the cycle in which the
 port's ``pilot_on`` rises), and let A = ``cfg_loop_delay`` (16 to 1023). For a
-frame marker that is at the port's ``rx_frame`` pin in cycle c, with
+frame marker that is at the top's ``rx<p>_frame`` pin in cycle c, with
 c >= c0 + A, the reference phase is ``ph = (c - c0 - A) x freq`` modulo 2^16,
 and the reference is r = ``COS[ph[15:8]] + j SIN[ph[15:8]]``. The first two
 markers at or after cycle c0 + A are settling frames, which give the

@@ -138,7 +138,7 @@ endtask
 function automatic void print_summary();
   if (timeout_offset_set || abort_gap_min < 1000000)
     $display("bench note: timeouts end dwells %0d cycles after c0 + 128 timeout; next dwell %0d cycles after an abort, %0d after a full dwell",
-             timeout_offset + 2, abort_gap_min, end_gap_min);
+             timeout_offset, abort_gap_min, end_gap_min);
   $display("[%0t] summary: %0d samples checked, %0d dwells, %0d repeats, %0d drops, %0d estimates (%0d with error), %0d fits, %0d sweeps, %0d ring frames, %0d estimate reads, peak %0d tap hypotheses",
            $time, samples_checked, dwells_seen, dwell_repeats, port_drops, est_count,
            est_error_count, fit_count, sweep.completed, ring_frames, est_reads, taps_peak);
