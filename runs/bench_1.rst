@@ -45,3 +45,21 @@ Survivors that the bars allow but that still want a better test:
   ``rtl/kgde_eq.v:116`` (root gate enable stuck at 1, a power-only change).
 
 Coverage, gate-level simulation and the other sign-off checks were not run.
+
+Weaknesses of the bench that are known and not yet mended:
+
+* R3 is checked write by write against the step rule in ``+test=workload``,
+  and a tap reaches its fit exactly there only at leak 0 and for small steps.
+  Convergence at every leak from 0 to 15 is shown by the reference model
+  (``model/test_model.py``), not yet by the bench.
+* Some timings are checked within windows rather than at one cycle:
+  acceptance after reset (cycles 256 to 271), ``fit_queued`` within 128
+  cycles of its estimate, ``pilot_on`` falling up to 64 cycles after the last
+  estimate, the exact timeout cycle, and configuration loads for about 80
+  cycles after a ring write.
+* Never exercised: a full fit queue delaying a dwell (unreachable at
+  ``CORRELATORS`` = 1), the dropped bit of ``PORT_STS`` clearing at the next
+  sweep, the frame-error counter's wrap, scan shift, and the ordering of
+  several correlators' estimates (run only in local copies at 2 and 3).
+* A wrong LSB of h1 or h2 changes the FIR output in about 6% of samples, so
+  such a fit error is caught only over many samples.
