@@ -421,11 +421,14 @@ Floorplan and clocking
 ----------------------
 
 The partition is a 1.6:1 rectangle at 52% utilization, counting cells and
-macros. Its four macros stand in one column against the north edge, pins
-down: from the north, H0 (R0), a 50 um channel, H1 (MX), T0 (R0), a 50 um
-channel and T1 (MX). The input registers and the bin sequencer are west of
-the column, the FIR east of it, and the correlators, the tap
-read-modify-write and the south interface in the band below it. Metal1 to
+macros. Its four macros stand in one column against the north edge, pins down:
+from the north, H0 (R0), a 70 um channel, H1 (MX), T0 (R0), a 70 um channel
+and T1 (MX). No vertical layer crosses a macro, so every net into a channel
+leaves along it at the column's ends: a channel holds only the tie cells of
+its macros' pins and, in the two rows beside each macro, repairs of their
+nets; the rows between are kept clear. The input registers and the bin
+sequencer are west of the column, the FIR east of it, and the correlators, the
+tap read-modify-write and the south interface in the band below it. Metal1 to
 Metal5 carry signals, with Metal5 and TopMetal1 for the grid, Metal5 straps
 across the macros' Metal4 supply pins, and supply pins on TopMetal1.
 

@@ -55,6 +55,15 @@ named in the first column.
      - none
      - none
      - see record
+   * - ``eq_route_2.rst``
+     - kgde_eq
+     - detailed route, 0 violations
+     - -0.534 (extracted)
+     - -7.549
+     - -0.088 (fast)
+     - 0
+     - 0
+     - see record
    * - ``bench_1.rst``
      - both
      - RTL testbench and mutants

@@ -29,7 +29,7 @@ proc verdict {item ok detail} {
 # Plan from the specification
 set plan(kgde_eq,aspect) 1.6
 set plan(kgde_eq,utilization) 0.52
-set plan(kgde_eq,channel) 50.0
+set plan(kgde_eq,channel) 70.0
 set plan(kgde_eq,chains) [exec sed -n {s/.*KGDE_EQ_SCAN_CHAINS *\([0-9]*\).*/\1/p} rtl/kgde_params.vh]
 set plan(kgde_eq,macros) {u_history.u_h0 R0 u_history.u_h1 MX u_taps.u_t0 R0 u_taps.u_t1 MX}
 set plan(kgde_top,aspect_limit) 1.25

@@ -25,8 +25,11 @@ export CORE_MARGIN := 10.08
 
 # Macro column from the north, as instance path and orientation
 export MACRO_COLUMN := u_history.u_h0:R0 u_history.u_h1:MX u_taps.u_t0:R0 u_taps.u_t1:MX
-export MACRO_CHANNEL := 50
+export MACRO_CHANNEL := 70
 export MACRO_HALO := 4
+# Rows of a channel beside each macro open to cells (its tie cells and
+# repairs); the rest of the channel is kept clear for the macros' wiring
+export CHANNEL_PIN_ROWS := 2
 
 # Pins by edge, as port patterns ('*' for the rest) and the centre of
 # their run as a fraction of the edge from its south or west end

@@ -7,10 +7,9 @@ if {![grt::have_routes]} {
     error "global_route.odb holds no routes"
 }
 
-# Route
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-set arguments [list -bottom_routing_layer $bottom -top_routing_layer $top \
-    -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1 \
+# Route on the signal layers
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set arguments [list -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1 \
     -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/maze.log]
 detailed_route {*}$arguments
 
