@@ -18,7 +18,7 @@ and the review of the plan in `doc/design_review.rst`.
 
 ## Targets and results
 
-The design is not signed off. Both levels are placed; neither is routed,
+The design is not signed off. Both levels are placed and the partition is routed once, without a GDS,
 and `signoff` has run only its source, bench, mutant and early checks. Every
 check not yet passed stands in `signoff/pending`.
 
@@ -57,7 +57,7 @@ scripts need and calls it on a clean checkout; a run from a clean clone took
 | `make ci` | the test command: bench, lock and design checks of both levels, the partition through global placement with its guards, `signoff run --early` on both levels, the floorplan and scan check and the guards' self-test |
 | `make place LEVEL=kgde_eq` | synthesis to detailed placement of the partition |
 | `make place LEVEL=kgde_top` | the same for the top, on the partition's abstract |
-| `make gds LEVEL=kgde_eq` | clock tree, routing, fill and GDS of the partition (global routing does not converge yet) |
+| `make gds LEVEL=kgde_eq` | clock tree, routing, fill and GDS of the partition (routing reaches 0 violations; timing after routing is not closed) |
 | `make check LEVEL=...` | the floorplan and scan check on a placed level |
 | `python3 model/test_model.py` | the reference model's own checks |
 | `scripts/count_correlators.sh` | cell counts at each `CORRELATORS` setting |
@@ -67,10 +67,10 @@ scripts need and calls it on a clean checkout; a run from a clean clone took
 
 ## Open items
 
-* The partition does not route: global routing overflows in the macro
-  column's 50 um channels, whose nets can leave only at the column's ends
-  (`runs/eq_route_1.rst`). Detailed routing, fill, GDS, the routed abstract
-  and every step of the top after placement wait on it.
+* The partition routes with 0 violations once its macro channels are 70 um
+  and cleared (`runs/eq_route_2.rst`), but routed timing is not closed
+  (setup -0.534 ns, hold -0.088 ns), and fill, GDS, the routed abstract and
+  every step of the top after placement have not run.
 * No whole `signoff` run has been made, so the flat timing, IR drop, idle
   power, TopMetal2 spacing, scan shift and four-state reset scripts are not
   written yet, and RTL freeze is not declared.
