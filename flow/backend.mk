@@ -14,6 +14,12 @@ export HOLD_DELAY_SETUP := 0.6
 export MAX_UTILIZATION ?= 70
 export PORT_ARRIVAL_LIMIT := 0.5
 
+# ECO: a buffer beside each clock pin slower than this at the slow corner,
+# about 120 ps at typical
+export CLOCK_PIN_SLEW := 0.15
+export CLOCK_PIN_BUFFER := sg13g2_buf_8
+export CLOCK_MAX_FANOUT := 8
+
 # Global routing: adjustments as layer:fraction, and antenna repair
 export ROUTE_ADJUSTMENTS ?= Metal1:0.3 Metal2:0.3 Metal3:0.3 Metal4:0.3 Metal5:0.3
 export ROUTE_CONGESTION_ITERATIONS := 20

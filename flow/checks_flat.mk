@@ -5,9 +5,9 @@ FLAT_TOP ?= kgde_top
 FLAT_TOP_DIR ?= build/kgde_top
 FLAT_BLOCK_DIR ?= build/kgde_eq
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/final.v
-FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/final.spef
+FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/final_slow.spef
 FLAT_BLOCK_NETLIST ?= $(FLAT_BLOCK_DIR)/final.v
-FLAT_BLOCK_SPEF ?= $(FLAT_BLOCK_DIR)/final.spef
+FLAT_BLOCK_SPEF ?= $(FLAT_BLOCK_DIR)/final_slow.spef
 FLAT_INSTANCES ?= u_eq0 u_eq1 u_eq2 u_eq3
 FLAT_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 FLAT_MODES ?= func shift
@@ -19,6 +19,7 @@ FLAT_UNANNOTATED_LIMIT ?= 10
 FLAT_JOBS ?= 3
 FLAT_STA := sta -no_init -no_splash -exit
 STAMP ?= scripts/stamp
+flat_corner_spef = FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/final_$(1).spef FLAT_BLOCK_SPEF=$(FLAT_BLOCK_DIR)/final_$(1).spef
 flat_liberty = $(CELL_LIB_$(1)) $(foreach m,$(FLAT_MACROS),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
 FLAT_ENV = FLAT_TOP=$(FLAT_TOP) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" \
     FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
@@ -43,7 +44,7 @@ FLAT_SESSIONS := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(FLAT_OU
 define flat_session
 $(FLAT_OUT)/timing/$(1)_$(2).rpt:
 	@mkdir -p $(FLAT_OUT)/timing
-	$$(call flat_run,timing_$(1)_$(2),env $(FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(FLAT_SDC_$(1))" \
+	$$(call flat_run,timing_$(1)_$(2),env $(FLAT_ENV) $(call flat_corner_spef,$(2)) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(FLAT_SDC_$(1))" \
 	    FLAT_LIBERTY="$(call flat_liberty,$(2))" FLAT_REPORT=$$@ $(FLAT_STA) scripts/flat/flat_timing.tcl)
 endef
 $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(eval $(call flat_session,$(m),$(c)))))

@@ -7,6 +7,9 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 export RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
+# Wire capacitance at each corner over the extraction rules' nominal, as
+# sign-off extracts (max at slow, min at fast)
+export RC_CAP_SCALE := slow 1.12 typ 1.0 fast 0.88
 CELL_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 CELL_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -42,8 +45,8 @@ export SCAN_MAX_LENGTH := 400
 export PLACE_DENSITY ?= 0.60
 export PORT_BUFFER := sg13g2_buf_4
 
-# Runs
-THREADS ?= 4
+# Runs: a fixed thread count, since results repeat exactly only at one count
+THREADS ?= 8
 export THREADS
 
 # Liberty at each corner: cells, kit macros and hardened blocks

@@ -74,5 +74,8 @@ export CASE_PORTS := scan_en scan_mode
 # from the registers' mean arrival at the slow corner, in ns
 export MACRO_CLOCK_OFFSET := -0.6
 
-# Timing repair: the partitions count as macros in the utilization
+# Timing repair: the partitions count as macros in the utilization, and a
+# buffer sits at each estimate store's read pin, whose 64 fF limit the
+# run to the fit engine broke unbuffered
 export MAX_UTILIZATION := 95
+export SRAM_READ_BUFFER := sg13g2_buf_4

@@ -20,7 +20,7 @@ proc set_driving_cell {args} {
 # Open the routed block at this corner alone
 set ::clock_tree_built 1
 open_stage final
-read_spef -corner $corner $out/final.spef
+read_spef -corner $corner [corner_spef $out/final.spef $corner]
 
 # Model from the pins: the top's tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]

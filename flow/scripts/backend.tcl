@@ -98,14 +98,31 @@ proc route_with_overflow {args} {
 }
 
 # Extract the routed wires and time every corner with them; the database
-# loses the router's patches here, so save it first
+# loses the router's patches here, so save it first. Each corner's copy
+# carries its capacitance scale in its unit, as sign-off's does.
 proc extract_wires {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    dict for {corner scale} $::env(RC_CAP_SCALE) {
+        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+            error "$spef has no capacitance unit of 1 PF to scale"
+        }
+        set file [open [corner_spef $spef $corner] w]
+        puts -nonewline $file $scaled
+        close $file
     }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner [corner_spef $spef $corner]
+    }
+}
+
+# Name a corner's copy of an extraction
+proc corner_spef {spef corner} {
+    return [file rootname $spef]_$corner.spef
 }
 
 # Repair slew, load and fanout with the test ports free: their case analysis

@@ -27,7 +27,24 @@ proc read_constraints {files} {
             error "$file names objects that do not exist"
         }
     }
-    source $::env(RC_SETTINGS)
+    set_corner_rc
+}
+
+# Set the platform's wire RC at each corner, capacitance scaled by corner
+proc set_corner_rc {} {
+    set file [open $::env(RC_SETTINGS)]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach corner $::env(CORNERS) {
+        set scale [dict get $::env(RC_CAP_SCALE) $corner]
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+            if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+                set line "$head[expr {$value * $scale}]$tail"
+            }
+            eval $line -corner $corner
+        }
+    }
 }
 
 # Open the database of an earlier stage with its libraries and constraints

@@ -35,12 +35,82 @@ global_route -start_incremental
 # routing and the nets that repair changes from their new routes
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $out/detail_route.spef
+    read_spef -corner $corner [corner_spef $out/detail_route.spef $corner]
 }
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout capacitance slew} -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3
+# Legalize once first: insert_buffer at a location crashes in the placer
+# until it has run in the session
+detailed_placement
+
+# Give each clock pin that its tree net reaches too slowly a buffer beside
+# it; sign-off holds clock-pin slew at the typical corner to 150 ps
+set slow_clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(CLOCK_PIN_SLEW)} {
+        dict lappend slow_clock_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+}
+set clock_buffers 0
+dict for {net pins} $slow_clock_pins {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    puts "clock pins over $::env(CLOCK_PIN_SLEW) ns on $net: [llength $pins], buffered at $location"
+    insert_buffer -buffer_cell $::env(CLOCK_PIN_BUFFER) -load_pins $pins -location $location \
+        -buffer_name clock_pin_buffer_$clock_buffers -net_name clock_pin_net_$clock_buffers
+    incr clock_buffers
+}
+puts "clock pin buffers $clock_buffers"
+
+# Split each clock net that drives more register clock pins than the
+# kit's fanout limit into groups of at most that many, each on a buffer
+set clock_loads {}
+foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL"} continue
+    set box [[$iterm getInst] getBBox]
+    dict lappend clock_loads [[$iterm getNet] getName] \
+        [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $pin]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set split_buffers 0
+dict for {name loads} $clock_loads {
+    if {[llength $loads] <= $::env(CLOCK_MAX_FANOUT)} continue
+    set loads [lsort -real -index 0 $loads]
+    set groups [expr {([llength $loads] + $::env(CLOCK_MAX_FANOUT) - 1) / $::env(CLOCK_MAX_FANOUT)}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    puts "clock net $name drives [llength $loads] pins, split in $groups"
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set x 0.0
+        set y 0.0
+        set pins {}
+        foreach load $group {
+            lassign $load load_x load_y pin
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+            lappend pins $pin
+        }
+        set location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+        insert_buffer -buffer_cell $::env(CLOCK_PIN_BUFFER) -load_pins $pins -location $location \
+            -buffer_name clock_split_$split_buffers -net_name clock_split_net_$split_buffers
+        incr split_buffers
+    }
+}
+puts "clock split buffers $split_buffers"
+
+# Repair slew, load and fanout on the routed wires
+repair_design_with_test_ports
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 
