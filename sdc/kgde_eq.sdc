@@ -1,7 +1,7 @@
 # Equalizer partition constraints
-# Read by the mode files, which set clock_period and scan_value.
+# Read by the mode files, which set clock_period and scan_value, and
+# budget_set to take the first port budgets in place of the second.
 
-set partition_share 2.0
 set port_load 0.010
 
 # Sample clock
@@ -27,18 +27,36 @@ set_max_transition 0.75 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load $port_load [all_outputs]
 
-# Port budgets: the top keeps all of the period but the partition's share
+# Port budgets: the top keeps all of the period but the partition's share,
+# which differs by port group in the second set
 source /opt/signoff/sdc.tcl
+source sdc/kgde_eq_budgets.tcl
+if {![info exists budget_set]} {
+    set budget_set 2
+}
+set share [set budget_$budget_set]
 set outside [at_mean_arrival clk]
-set outside_delay [expr {$clock_period - $partition_share}]
-set inputs [get_ports {rx_* tap_* pref_* cfg_* scan_in*}]
-set outputs [all_outputs]
-set_input_delay {*}$outside -max $outside_delay $inputs
-set_input_delay {*}$outside -min 0.0 $inputs
-set_output_delay {*}$outside -max $outside_delay $outputs
-set_output_delay {*}$outside -min 0.0 $outputs
+foreach {group inputs outputs} {
+    rx {rx_*} {}
+    tx {} {tx_*}
+    tap {tap_*} {}
+    pref {pref_*} {}
+    est {} {est_*}
+    cfg {cfg_*} {sts_*}
+    scan {scan_in*} {scan_out*}
+} {
+    set outside_delay [expr {$clock_period - [dict get $share $group]}]
+    if {$inputs ne ""} {
+        set_input_delay {*}$outside -max $outside_delay [get_ports $inputs]
+        set_input_delay {*}$outside -min 0.0 [get_ports $inputs]
+    }
+    if {$outputs ne ""} {
+        set_output_delay {*}$outside -max $outside_delay [get_ports $outputs]
+        set_output_delay {*}$outside -min 0.0 [get_ports $outputs]
+    }
+}
 
 # The top releases rst_n from its own synchronizer but asserts it at any
-# time, so bound the release path to the partition's share and skip hold.
-set_max_delay -ignore_clock_latency $partition_share -from [get_ports rst_n]
+# time, so bound the release path to the reset group's share and skip hold.
+set_max_delay -ignore_clock_latency [dict get $share reset] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -22,22 +22,115 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Partition boundary: 2 ns of each cycle inside the partition
+# Partition boundary: the top keeps the period less the partition's share
+# of each port group, the second budget set of sdc/kgde_eq_budgets.tcl,
+# each bound 10 ps under the SDC's figure for its rounding
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 5.27]
-output_ns = [0.0, 5.27]
+input_ns = [0.0, 1.16]
+output_ns = [0.0, 1.16]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 1.76]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+output_ns = [0.0, 1.16]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["func"]
+input_ns = [0.0, 2.36]
+
+[[timing.port]]
+name = "pref_*"
+modes = ["func"]
+input_ns = [0.0, 2.06]
+
+[[timing.port]]
+name = "est_*"
+modes = ["func"]
+output_ns = [0.0, 3.26]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 1.96]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 1.96]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.46]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.46]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 38.0]
-output_ns = [0.0, 38.0]
+input_ns = [0.0, 33.89]
+output_ns = [0.0, 33.89]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 34.49]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 33.89]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+input_ns = [0.0, 35.09]
+
+[[timing.port]]
+name = "pref_*"
+modes = ["shift"]
+input_ns = [0.0, 34.79]
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+output_ns = [0.0, 35.99]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 34.69]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["shift"]
+output_ns = [0.0, 34.69]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 38.19]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 38.19]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
