@@ -99,12 +99,15 @@ module kgde_tb;
   int  ring_cyc = 0;
   bit  clocks_on = 1'b0;
   bit  pin_trace = 1'b0;
+  bit  clk_hold = 1'b0;
 
+  // Stop clk low while clk_hold is set
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.27;
     wait (clocks_on);
     forever begin
-      #(period_ns / 2.0) clk = ~clk;
+      #(period_ns / 2.0);
+      if (!clk_hold || clk) clk = ~clk;
     end
   end
 

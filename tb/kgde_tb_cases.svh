@@ -428,25 +428,29 @@ task automatic case_reset_cdc();
   logic [4:0][31:0] cur;
   bit [47:0] back;
   int phases [NPORT] = '{7, 40, 80, 110};
-  int ring_new = 0;
+  int ring_new [2] = '{0, 0};
+  int cdc_first [3] = '{-1, -6, 4};
+  int cdc_last [3] = '{10, 54, 30};
   load_loop("loop_workload.hex");
-  watchdog_cycles = 150000;
+  watchdog_cycles = 200000;
   start_up();
   for (int p = 0; p < NPORT; p++) set_port(p, 1, 0, 0, 1, 20);
   set_sweep(1, 16, 4);
   for (int p = 0; p < NPORT; p++) traffic_on(p, phases[p]);
   wait_dwell(0, 4);
 
-  // Step ring resets by ring cycles, and sample-domain resets by clk cycles through the load
-  for (int kind = 0; kind < 2; kind++) begin
-    for (int d = (kind != 0) ? -6 : -1; d <= ((kind != 0) ? 54 : 10); d += (kind != 0 && d >= 30) ? 6 : 1) begin
-      int target = (kind != 0) ? 1 : 0;
+  // Step ring resets by ring cycles, sample-domain resets by clk cycles, then ring resets by clk cycles
+  // Kind 2 places ring_rst_n in each clk cycle around the clk side's load and acknowledge,
+  // which ring-cycle steps hit at only two clk phases.
+  for (int kind = 0; kind < 3; kind++) begin
+    for (int d = cdc_first[kind]; d <= cdc_last[kind]; d += (kind == 1 && d >= 36) ? 6 : 1) begin
+      int target = (kind == 1) ? 1 : 0;
       logic [31:0] old_value, new_value;
       int lo;
       cur = cfg_latest();
       old_value = cur[target];
       new_value = old_value;
-      if (kind == 0) new_value[1] = ~old_value[1];
+      if (kind != 1) new_value[1] = ~old_value[1];
       else new_value[11:8] = (old_value[11:8] == 4'd1) ? 4'd2 : 4'd1;
 
       // Reset d cycles after the write
@@ -463,10 +467,14 @@ task automatic case_reset_cdc();
             repeat (d + 1) @(negedge ring_clk);
             #(2.0);
             pulse_ring_rst(RING_RST_MIN_NS);
-          end else begin
+          end else if (kind == 1) begin
             repeat (d + 6) @(negedge clk);
             #(0.7);
             pulse_rst(RST_MIN_NS);
+          end else begin
+            repeat (d + 6) @(negedge clk);
+            #(0.7);
+            pulse_ring_rst(RING_RST_MIN_NS);
           end
         end
       join
@@ -477,27 +485,41 @@ task automatic case_reset_cdc();
       if (kind == 1 && first != new_value)
         fail($sformatf("reset %0d cycles after the write: PORT_CFG %0d reads %08h, expected %08h after the reload",
                        d, target, first, new_value));
-      if (kind == 0 && first != new_value && first != old_value)
-        fail($sformatf("ring reset %0d ring cycles after the write: PORT_CFG %0d reads %08h, expected %08h or %08h",
-                       d, target, first, old_value, new_value));
+      if (kind != 1 && first != new_value && first != old_value)
+        fail($sformatf("ring reset %0d %s cycles after the write: PORT_CFG %0d reads %08h, expected %08h or %08h",
+                       d, (kind == 0) ? "ring" : "clk", target, first, old_value, new_value));
       cur = cfg_latest();
       cur[target] = first;
       cfg_change(cur, cyc, cyc);
       shadow_regs = cur;
-      if (kind == 0 || d % 6 == 0) begin
+      if (kind == 0 || d % ((kind == 1) ? 6 : 3) == 0) begin
         ring_write(3, cur[3]);
         ring_read(target, v);
         if (v != first)
           fail($sformatf("reset %0d cycles after the write: PORT_CFG %0d changed from %08h to %08h on a later write",
                          d, target, first, v));
       end
-      if (verbose) $display("cycle %0d: %s reset at +%0d: %s", cyc, (kind != 0) ? "sample" : "ring", d,
+      if (verbose) $display("cycle %0d: %s reset at +%0d: %s", cyc, (kind == 1) ? "sample" : "ring", d,
                             (first == new_value) ? "new value" : "old value");
-      if (kind == 0 && first == new_value) ring_new++;
+      if (kind != 1 && first == new_value) ring_new[kind / 2]++;
     end
   end
-  $display("bench note: ring resets after a write: %0d of 12 kept the new value", ring_new);
-  wait_dwell(0, 3);
+  $display("bench note: ring resets after a write: %0d of %0d by ring cycles and %0d of %0d by clk cycles kept the new value",
+           ring_new[0], cdc_last[0] - cdc_first[0] + 1, ring_new[1], cdc_last[2] - cdc_first[2] + 1);
+  if (ring_new[1] == 0 || ring_new[1] > cdc_last[2] - cdc_first[2])
+    fail("ring resets by clk cycles did not reach both sides of the write's load");
+
+  // Pulse ring_rst_n in each clk cycle of a read's request and answer
+  // Read SWEEP_CFG and then PORT_CFG 1, so that a reply left over from the cut read shows.
+  $display("[%0t] cycle %0d: ring reset in each clk cycle of a read", $time, cyc);
+  cur = cfg_latest();
+  for (int d = 0; d <= 26; d++) begin
+    read_with_reset(4, d, 2, v);
+    ring_wait(8);
+    expect_reg(1, cur[1], $sformatf("read after a ring reset %0d clk cycles into a read of SWEEP_CFG", d));
+  end
+  expect_config(cur, "after ring resets in reads");
+  wait_dwell(0, sweep.j + 2);
   settle();
 endtask
 
@@ -609,6 +631,16 @@ task automatic case_faults();
   if (!v[2]) fail($sformatf("port 1 stopped mid-dwell not dropped: PORT_STS %08h", v));
   wait_dwell(0, sweep.j + 2);
   traffic_on_port[1] = 1'b1;
+
+  // Restart the sweep, which clears the drop
+  $display("[%0t] cycle %0d: sweep restarted after port 1 was dropped", $time, cyc);
+  set_sweep(0, timeout, 4);
+  wait_fall();
+  clk_wait(300);
+  set_sweep(1, timeout, 4);
+  wait_rise_with(1, c0);
+  ring_read('h009, v);
+  if (v[2] || !v[0]) fail($sformatf("PORT_STS 1 reads %08h in the first dwell of a new sweep, expected ready and not dropped", v));
 
   // End dwells at the timeout
   for (int port = 2; port <= 3; port++) begin
@@ -740,6 +772,19 @@ task automatic case_ring();
   expect_reg('h00C, 32'h0, "sweep status after reset");
   for (int p = 0; p < NPORT; p++)
     foreach (words[n]) check_estimate(p, words[n], "before any sweep");
+
+  // Read with the clk domain stopped
+  // A read that the clk side does not answer returns 0, and so does a read while the first is
+  // still open. Once clk runs again, the next read must return its own register.
+  $display("[%0t] cycle %0d: reads with clk stopped", $time, cyc);
+  @(negedge clk);
+  clk_hold = 1'b1;
+  expect_reg(0, 32'h0, "read with clk stopped");
+  expect_reg(4, 32'h0, "second read with clk stopped");
+  clk_hold = 1'b0;
+  clk_wait(20);
+  expect_reg('h008, 32'h1, "first read after clk restarts");
+  expect_reg(4, SWEEP_CFG_RESET, "second read after clk restarts");
 
   // Write read-only addresses
   foreach (unmapped[n]) expect_reg(unmapped[n], 32'h0, "unmapped address");

@@ -95,13 +95,15 @@ task automatic frame_after_ring_reset(bit [47:0] sent, int edge_number, output b
 endtask
 
 // Read while a reset pulses d cycles after the read's address
-task automatic read_with_reset(int addr, int d, bit ring_kind, output logic [31:0] v);
+// Kind 0 pulses rst_n d clk cycles on, kind 1 ring_rst_n d ring cycles on and kind 2
+// ring_rst_n d clk cycles on.
+task automatic read_with_reset(int addr, int d, int kind, output logic [31:0] v);
   fork
     ring_read(addr, v);
     begin
       @(posedge ring_clk);
       while (ring_cyc < ring_start + 16) @(posedge ring_clk);
-      if (ring_kind) begin
+      if (kind == 1) begin
         repeat (d) @(posedge ring_clk);
         @(negedge ring_clk);
         #(2.0);
@@ -109,7 +111,8 @@ task automatic read_with_reset(int addr, int d, bit ring_kind, output logic [31:
       end else begin
         repeat (d) @(posedge clk);
         #(0.7);
-        pulse_rst(RST_MIN_NS);
+        if (kind == 2) pulse_ring_rst(RING_RST_MIN_NS);
+        else pulse_rst(RST_MIN_NS);
       end
     end
   join
@@ -228,7 +231,7 @@ task automatic case_reset_min();
   resets = 0;
   $display("[%0t] cycle %0d: sample-domain reset in each cycle of a read", $time, cyc);
   for (int d = -4; d < 60; d++) begin
-    read_with_reset(1, d, 1'b0, v);
+    read_with_reset(1, d, 0, v);
     if (v == 32'h0) zeros++;
     else if (v == value) olds++;
     else if (v == PORT_CFG_RESET) resets++;
@@ -243,7 +246,7 @@ task automatic case_reset_min();
   // Pulse ring_rst_n in each ring cycle of a read transfer
   $display("[%0t] cycle %0d: ring reset in each cycle of a read", $time, cyc);
   for (int d = -1; d < 12; d++) begin
-    read_with_reset(1, d, 1'b1, v);
+    read_with_reset(1, d, 1, v);
     ring_wait(8);
     expect_reg(1, value, $sformatf("read after a ring reset %0d cycles into the previous read", d));
   end
@@ -257,8 +260,9 @@ task automatic case_ring_edges();
   logic [31:0]      v;
   bit [47:0]        sent, back;
   int cuts [2] = '{150, 200};
+  int first_taken;
   load_loop("loop_workload.hex");
-  watchdog_cycles = 20000;
+  watchdog_cycles = 40000;
   start_up();
   set_port(1, 1, 1, 7, 3, 400);
   want = cfg_latest();
@@ -280,10 +284,45 @@ task automatic case_ring_edges();
     expect_config(want, "after a ring reset");
   end
 
+  // Write from each rising edge 3 to 20 after a ring reset
+  // A write during the copy is passed on, and one after it is taken with the running values of
+  // every other register. The copy takes at most 16 ring cycles, so edges 19 and 20 are taken.
+  first_taken = 0;
+  for (int edge_number = 3; edge_number <= 20; edge_number++) begin
+    logic [31:0] old_value = want[2];
+    logic [31:0] new_value = old_value;
+    new_value[7:4] = old_value[7:4] + 4'd1;
+    @(negedge ring_clk);
+    #(2.0);
+    sent = {1'b1, 3'd0, 12'h002, new_value};
+    fork
+      pulse_ring_rst(RING_RST_MIN_NS);
+      frame_after_ring_reset(sent, edge_number, back);
+    join
+    expect_passed(sent, back, 1'b0, $sformatf("write from edge %0d after a ring reset", edge_number));
+    ring_wait(8);
+    ring_read(2, v);
+    if (v == new_value) begin
+      if (first_taken == 0) first_taken = edge_number;
+      want[2] = new_value;
+      shadow_regs = want;
+      cfg_change(want, cyc, cyc);
+    end else if (v != old_value) begin
+      fail($sformatf("write from edge %0d after a ring reset: PORT_CFG 2 reads %08h, expected %08h or %08h",
+                     edge_number, v, old_value, new_value));
+    end else if (first_taken != 0 || edge_number >= 19) begin
+      fail($sformatf("write from edge %0d after a ring reset was not taken (first taken from edge %0d)",
+                     edge_number, first_taken));
+    end
+    expect_reg(1, want[1], $sformatf("PORT_CFG 1 after a write from edge %0d after a ring reset", edge_number));
+  end
+  $display("bench note: writes after a ring reset are taken from rising edge %0d", first_taken);
+  expect_config(want, "after writes from each edge after a ring reset");
+
   // Cut a read's reply with a sample-domain reset
   foreach (cuts[n]) begin
     int d = cuts[n];
-    read_with_reset(1, d, 1'b0, v);
+    read_with_reset(1, d, 0, v);
     if (v != 32'h0 && v != want[1])
       fail($sformatf("read with a sample-domain reset %0d cycles after its address: PORT_CFG 1 reads %08h, expected 0 or %08h",
                      d, v, want[1]));
