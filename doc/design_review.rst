@@ -5,7 +5,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second reading of the plan followed. Each
 row gives a failing case that was shown, its severity, the fix that the
 specification now carries (or why there is none), and the testbench run or
-flow run that covers it. Bench runs are named by their plusargs.
+flow run that covers it. Bench runs are named by their plusargs, with the
+case inside the run in parentheses. Every bench run named here passes on the
+frozen RTL at both levels (``runs/bench_3.rst``).
 
 First review
 ------------
@@ -26,7 +28,8 @@ First review
      - h0 is the main tap, identity is h0 = 1, and bypass passes x[n]. The
        latency is 8 cycles whatever the taps.
      - ``+test=workload`` (latency and spread figures with identity and
-       fitted taps), ``+test=review`` (bypass)
+       fitted taps), ``+test=review`` (ports 1 and 3 bypassed over fitted
+       taps)
    * - R2
      - A correlator reference that started at its port's first frame marker
        after the start command put a port- and dwell-dependent phase error of
@@ -44,7 +47,8 @@ First review
      - The step is rounded to nearest and is at least one LSB while the tap
        and the fit differ.
      - ``+test=workload`` (bins written twice at every ``cfg_leak``, each
-       step checked against the rule)
+       step checked against the rule), model checks (convergence at every
+       leak)
    * - R4
      - With the partition clock gate closed, initialization never ran and
        pilot commands and tap writes reached gated flops and were lost.
@@ -52,23 +56,29 @@ First review
      - Pilot-reference and tap-bus port flops are on the free clock, and the
        gate opens for initialization and pending commands.
      - ``+test=reset`` and ``+test=ring`` (ready with no traffic),
-       ``+test=review`` (pilot commands to a silent port)
+       ``+test=review`` (pilot commands to a silent port), ``+test=taps``
+       (tap writes while port 3 is silent)
    * - R5
      - A dwell on a port whose traffic had stopped waited for markers that
        never came, stalling every port and holding every clock gate open.
      - serious
      - The sequencer times a port out and sends ``pref_abort``. Correlator
        state holds between samples, so an armed dwell needs no clock.
-     - ``+test=faults`` (one port stops mid-dwell), ``+test=idle`` (idle
-       from mid-sweep), idle power figure
+     - ``+test=faults`` (port 1 stops mid-dwell), ``+test=idle`` (traffic
+       stops mid-dwell), ``make idle_power`` (open, see below)
    * - R6
      - A reset of one domain alone loaded reset values into the other, or
        not, depending on the number of writes made before it.
      - serious
      - No load during the synchronized ring reset, toggles realigned without
        a load, and one full reload when ``rst_n`` ends.
-     - ``+test=reset``, ``+test=reset_cdc`` (each reset at its minimum
-       length in each cycle of a transfer)
+     - ``+test=reset`` (each reset alone in traffic), ``+test=reset_cdc``
+       (``ring_rst_n`` in each ``ring_clk`` and each ``clk`` cycle of a
+       write's load, ``rst_n`` in each ``clk`` cycle of it, ``ring_rst_n``
+       in each ``clk`` cycle of a read), ``+test=reset_min`` (both resets
+       at their minimum lengths, alone and together, ``rst_n`` in each
+       ``clk`` cycle and ``ring_rst_n`` in each ``ring_clk`` cycle of a
+       read)
    * - R7
      - A frame marker off the count gave a correlator one sample scaled as
        two, and two markers in a row made a history read meet its own write.
@@ -76,7 +86,7 @@ First review
      - Exactly 2^D samples are accumulated, a frame error sets ``est_error``
        and the dwell is repeated, and history reads take in-flight write
        data.
-     - ``+test=frames``
+     - ``+test=frames`` (early, late and double markers inside dwells)
    * - R8
      - Uninitialized estimate stores let the first fit of bin 0 read
        power-up words of its neighbours.
@@ -84,8 +94,9 @@ First review
      - The stores are filled with the nominal response after reset, and a
        bin is queued only when its own points and its upper neighbour's
        lower point of the current sweep are written.
-     - ``+test=reset`` (stores read back as nominal), ``+test=workload``
-       (first sweep against the model)
+     - ``+test=reset`` (stores read back as nominal after a reset),
+       ``+test=ring`` (words 0, 127 and 255 of each store before any sweep),
+       ``+test=workload`` (first sweep against the model)
    * - R9
      - With bins spaced at their own sample rate, a bin's two edges were one
        frequency of its FIR, and continuity with both neighbours was four
@@ -95,33 +106,35 @@ First review
        each edge is set from the two points nearest to it, shared by both
        bins.
      - model checks, ``+test=workload`` (edge continuity of the fitted
-       taps), integration notes
+       taps, bound 288 / 65536), integration notes
    * - R10
      - Two tones in one bin cancel only over an even number of frames, so a
        one-frame dwell left each estimate with the other tone at full size.
      - minor
      - ``cfg_dwell`` is at least 1, and the tones of a dwell are one bin
        spacing apart.
-     - ``+test=review`` (shortest dwell with the dwell's tones in one bin),
-       model checks
+     - ``+test=review`` (``cfg_dwell`` = 1 with each tone at full size in
+       its neighbour bin), model checks
    * - R11
      - Four chains of 400 flops cannot hold the partition's flops.
      - minor
      - At most 400 flops a chain, six chains in the partition.
-     - scan shift simulation, floorplan and scan check in CI
+     - ``make scan_shift`` at both levels, floorplan and scan check in CI
    * - R12
      - The east-edge registers seemed to leave too little of the 3.6 ns pilot
        budget.
      - not a fault
      - Budgets count from the mean clock arrival, and port registers stay
        within 500 ps of it.
-     - sign-off timing in ``func`` at the slow corner
+     - sign-off timing of the top in ``func`` at the slow corner (pilot
+       outputs at +1.665 ns)
    * - R13
      - A 2.3 ns partition share seemed too small for the gated insertion
        delay.
      - not a fault
      - Same basis as R12. The first split gives 2 ns to the partition.
-     - partition sign-off, flat run and the one rebudget
+     - partition sign-off, ``make flat_timing`` (every port group passes on
+       the first budgets), the one rebudget (not yet made)
 
 Second reading
 --------------
@@ -144,8 +157,8 @@ Second reading
      - The oscillators and loop-delay counts run on a clock that is enabled
        from ``pref_start`` to the end of the dwell. Nothing else changes, and
        idle power is unaffected because no dwell is armed with pilots off.
-     - ``+test=review`` (gap of over 256 cycles before traffic, estimate
-       against the model)
+     - ``+test=review`` (port 0 silent from before three of its dwells
+       until 300, 430 and 700 cycles into them, estimates against the model)
    * - S2
      - After a ring reset alone, the first write loaded the shadow
        registers, still at their reset values, into every ``clk``-domain
@@ -154,14 +167,17 @@ Second reading
      - When the ring reset ends, the node copies the ``clk``-side
        configuration back into the shadow registers before it acts on a
        frame.
-     - ``+test=reset`` (ring reset, one write, every register checked)
+     - ``+test=reset`` (ring reset, one write, every register checked),
+       ``+test=ring_edges`` (a write from each edge 3 to 20 after a ring
+       reset, ``PORT_CFG`` 1 checked after each), ``+test=reset_cdc`` (a
+       later write after each ring reset in a load)
    * - S3
      - A port with a frame error in every dwell repeated the dwell forever,
        so no other port got new estimates.
      - serious
      - A dwell is tried at most ``SWEEP_CFG.tries`` times. The port is then
        aborted and dropped for the rest of the sweep, and the others go on.
-     - ``+test=frames`` (marker every 127 samples on one port)
+     - ``+test=frames`` (marker every 127 samples on port 3)
    * - S4
      - The first frame after the loop delay still held the previous tone in
        the channelizer's window, which biased short dwells by a few percent
@@ -169,8 +185,8 @@ Second reading
      - serious
      - The first two markers after the loop delay are settling frames, and
        accumulation starts at the third. The phase reference is unchanged.
-     - ``+test=review`` (channelizer model with a two-frame window), model
-       check
+     - ``+test=review`` (loop model that keeps the previous frame's tone),
+       model check
    * - S5
      - An estimate that crossed ``pref_abort`` could be stored at the next
        dwell's address, since it carries no bin number.
@@ -178,7 +194,8 @@ Second reading
      - After an abort, the sequencer ignores that port's estimates for 16
        cycles, longer than the round trip, and loads the next points only
        after them.
-     - ``+test=faults`` (dwell that ends as the timeout expires)
+     - ``+test=faults`` (dwells that end from 40 cycles before to 3 cycles
+       after the timeout)
 
 Bench findings before RTL freeze
 --------------------------------
@@ -201,14 +218,17 @@ differences between the ring node and this specification.
        a frame meant for a later one.
      - serious
      - The node decrements ``hop`` in every frame, acted on or not.
-     - ``+test=ring_edges`` (frame during the copy)
+     - ``+test=ring_edges`` (frames for another node from edges 3 and 4),
+       ``+test=reset`` (frame during the ring copy)
    * - B2
      - An ``rst_n`` pulse while a read's reply was shifting out cleared the
        rest of the reply, and the read returned part of the word.
      - serious
      - The reply register is cleared only by ``ring_rst_n`` and at the
        next read's address, so a reply is whole or 0.
-     - ``+test=ring_edges`` (``rst_n`` 150 and 200 cycles after the address)
+     - ``+test=ring_edges`` (``rst_n`` 150 and 200 cycles after the
+       address), ``+test=reset_min`` (``rst_n`` in each ``clk`` cycle of a
+       read)
    * - B3
      - A frame that starts on the first rising edge of ``ring_clk`` after
        ``ring_rst_n`` rises loses its first two bits, since the node's delay
@@ -216,4 +236,17 @@ differences between the ring node and this specification.
      - minor
      - No change to the design. The specification now requires the ring to
        stay idle until the third rising edge after the release.
-     - ``+test=ring_edges`` (frames from the third and fourth edges)
+     - ``+test=ring_edges`` (frames from edges 3 and 4, writes from each
+       edge 3 to 20), ``+test=reset_min`` (accesses from edge 3 after each
+       ring reset)
+
+Open cases
+----------
+
+Every failing case of the three tables has a bench run that passes. Three
+flow items named beside them are open. The idle power figure of R5 is 21.94%
+of the workload's against 15%, because the top's ungated registers and clock
+tree run in idle (``runs/signoff_1.rst``). The one rebudget of R13 has not
+been made yet, and the flat run passes on the first budgets. The partition's own
+sign-off is open on setup inside the partition (``in_leak[0]_reg`` to
+``u_taps.step_carry[3]_reg``), not on a boundary path.
