@@ -73,12 +73,12 @@ task automatic case_taps();
   end
 endtask
 
-// Check a frame that passed during the ring copy
-function automatic void expect_passed(bit [47:0] sent, bit [47:0] back, bit any_hop, string what);
+// Check a frame that left with only hop changed
+function automatic void expect_passed(bit [47:0] sent, bit [47:0] back, string what);
   bit [47:0] want = sent;
-  want[46:44] = any_hop ? back[46:44] : sent[46:44] - 3'd1;
+  want[46:44] = sent[46:44] - 3'd1;
   if (back != want)
-    fail($sformatf("%s: frame %h came back as %h, expected %h (passed on with hop decremented, not acted on)",
+    fail($sformatf("%s: frame %h came back as %h, expected %h (hop decremented, the rest unchanged)",
                    what, sent, back, want));
 endfunction
 
@@ -147,7 +147,7 @@ task automatic case_reset_min();
     end
     frame_after_ring_reset(sent, 3, back);
   join
-  expect_passed(sent, back, 1'b1, "read in the node's first ring cycle after power-up resets");
+  expect_passed(sent, back, "read in the node's first ring cycle after power-up resets");
   for (int p = 0; p < NPORT; p++) traffic_on(p, phases[p]);
   clk_wait(READY_MAX + 8);
   expect_config(reset_regs(), "after power-up resets at their minimum lengths");
@@ -202,7 +202,7 @@ task automatic case_reset_min();
     end
     frame_after_ring_reset(sent, 3, back);
   join
-  expect_passed(sent, back, 1'b1, "read in the node's first ring cycle after a ring reset");
+  expect_passed(sent, back, "read in the node's first ring cycle after a ring reset");
   ring_wait(8);
   expect_config(want, "ring reset from random ring pins");
 
@@ -218,7 +218,7 @@ task automatic case_reset_min();
     pulse_ring_rst(RING_RST_MIN_NS);
     frame_after_ring_reset(sent, 3, back);
   join
-  expect_passed(sent, back, 1'b1, "write in the node's first ring cycle after both resets");
+  expect_passed(sent, back, "write in the node's first ring cycle after both resets");
   clk_wait(READY_MAX + 40);
   expect_config(reset_regs(), "after both resets in a sweep");
 
@@ -278,8 +278,7 @@ task automatic case_ring_edges();
       pulse_ring_rst(RING_RST_MIN_NS);
       frame_after_ring_reset(sent, edge_number, back);
     join
-    expect_passed(sent, back, 1'b0, $sformatf("frame for another node from edge %0d after a ring reset",
-                                              edge_number));
+    expect_passed(sent, back, $sformatf("frame for another node from edge %0d after a ring reset", edge_number));
     ring_wait(30);
     expect_config(want, "after a ring reset");
   end
@@ -299,7 +298,7 @@ task automatic case_ring_edges();
       pulse_ring_rst(RING_RST_MIN_NS);
       frame_after_ring_reset(sent, edge_number, back);
     join
-    expect_passed(sent, back, 1'b0, $sformatf("write from edge %0d after a ring reset", edge_number));
+    expect_passed(sent, back, $sformatf("write from edge %0d after a ring reset", edge_number));
     ring_wait(8);
     ring_read(2, v);
     if (v == new_value) begin
