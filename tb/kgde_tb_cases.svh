@@ -762,8 +762,9 @@ task automatic case_ring();
   logic [31:0] v;
   int          c0;
   bit [3:0]    mask;
+  longint      samples;
   load_loop("loop_workload.hex");
-  watchdog_cycles = 50000;
+  watchdog_cycles = 120000;
   start_up();
 
   // Check reset values
@@ -852,6 +853,21 @@ task automatic case_ring();
     if (!errors_match(p, v))
       fail($sformatf("PORT_STS %0d reads %0d frame errors, expected %0d", p, v[31:16], frame_errors[p]));
   end
+
+  // Wrap port 2's frame-error count
+  // A marker on every sample is a frame error on every sample but the first.
+  $display("[%0t] cycle %0d: a marker on every sample of port 2", $time, cyc);
+  for (int p = 0; p < NPORT; p++) traffic_on_port[p] = 1'b0;
+  samples = traffic_samples[2];
+  traffic_period[2] = 1;
+  traffic_on(2, 0);
+  clk_wait(65536 + 64);
+  traffic_on_port[2] = 1'b0;
+  clk_wait(100);
+  ring_read('h00A, v);
+  if (traffic_samples[2] - samples < 65537 || !errors_match(2, v))
+    fail($sformatf("PORT_STS 2 reads %0d frame errors after %0d markers in a row, expected %0d", v[31:16],
+                   traffic_samples[2] - samples, frame_errors[2]));
   settle();
 endtask
 
