@@ -167,10 +167,20 @@ module kgde_top (
         end
     end
 
+    // Clock the estimate registers only for a valid estimate
+    wire estimate_clk;
+
+    kgde_clock_gate u_estimate_gate (
+        .clk         (clk),
+        .enable      (|eq_est_valid),
+        .test_enable (scan_mode),
+        .gated_clk   (estimate_clk)
+    );
+
     genvar q;
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_estimate
-            always @(posedge clk or negedge rst_clk_n) begin
+            always @(posedge estimate_clk or negedge rst_clk_n) begin
                 if (!rst_clk_n) begin
                     est_error[q]         <= 1'b0;
                     est_sel[2*q +: 2]    <= 2'd0;
@@ -387,6 +397,7 @@ module kgde_top (
     kgde_top_sweep u_sweep (
         .clk           (clk),
         .rst_n         (rst_clk_n),
+        .scan_mode     (scan_mode),
         .run           (config_sweep[0]),
         .timeout       (config_sweep[8:1]),
         .tries         (config_sweep[12:9]),
@@ -444,6 +455,7 @@ module kgde_top (
     kgde_top_arbiter u_arbiter (
         .clk         (clk),
         .rst_n       (rst_clk_n),
+        .scan_mode   (scan_mode),
         .push        (queue_push),
         .push_bin    (queue_bin),
         .engine_idle (engine_idle),
@@ -484,6 +496,7 @@ module kgde_top (
     kgde_top_estimates u_estimates (
         .clk           (clk),
         .rst_n         (rst_clk_n),
+        .scan_mode     (scan_mode),
         .write         (store_write),
         .write_address (store_write_address),
         .write_data    (store_write_data),
@@ -539,6 +552,7 @@ module kgde_top (
     kgde_top_registers u_registers (
         .clk             (clk),
         .rst_n           (rst_clk_n),
+        .scan_mode       (scan_mode),
         .link_rst_n      (link_clk_n),
         .shadow_port     (shadow_port),
         .shadow_sweep    (shadow_sweep),

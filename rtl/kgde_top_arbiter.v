@@ -2,6 +2,7 @@
 module kgde_top_arbiter (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_mode,
     input  wire [3:0]  push,
     input  wire [27:0] push_bin,
     input  wire        engine_idle,
@@ -26,6 +27,7 @@ module kgde_top_arbiter (
     reg  [1:0]   grant_port;
     reg  [1:0]   candidate;
     integer      k;
+    wire         gated_clk;
 
     // Queue state
     genvar q;
@@ -35,6 +37,14 @@ module kgde_top_arbiter (
             assign queue_full[q] = (count[3*q +: 3] == 3'd4) | held[q];
         end
     endgenerate
+
+    // Run while a bin is offered, queued or being granted
+    kgde_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((|push) | (|held) | (|pending) | (|fit_queued) | (slot != 6'd0)),
+        .test_enable (scan_mode),
+        .gated_clk   (gated_clk)
+    );
 
     // Grant the first pending port from the pointer on
     always @(*) begin
@@ -69,7 +79,7 @@ module kgde_top_arbiter (
 
             assign entries[28*q +: 28] = slots;
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge gated_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     slots               <= 28'd0;
                     head[2*q +: 2]      <= 2'd0;
@@ -112,7 +122,7 @@ module kgde_top_arbiter (
     endgenerate
 
     // Record the grant for the trace
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             pointer   <= 2'd0;
             slot      <= 6'd0;

@@ -2,6 +2,7 @@
 module kgde_top_estimates (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_mode,
     input  wire [3:0]   write,
     input  wire [31:0]  write_address,
     input  wire [127:0] write_data,
@@ -40,11 +41,21 @@ module kgde_top_estimates (
     reg  [127:0] captured;
     wire [127:0] read_data;
     integer      p;
+    wire         gated_clk;
 
     assign ready = ~filling;
 
+    // Run while filling, for a request, and until its read data are returned
+    kgde_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (filling | (|write) | fit_accept | ring_accept | (|macro_enable) |
+                      (|read_fit) | (|read_ring) | (|captured_fit) | (|captured_ring)),
+        .test_enable (scan_mode),
+        .gated_clk   (gated_clk)
+    );
+
     // Fill with the nominal response
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             fill_address <= 9'd0;
         end else if (filling) begin
@@ -63,7 +74,7 @@ module kgde_top_estimates (
             assign select_ring[q] = !filling && !write[q] && !select_fit[q] && ring_read && ring_port == q;
 
             // Register the macro request
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge gated_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     macro_enable[q]         <= 1'b0;
                     macro_write[q]          <= 1'b0;
@@ -100,7 +111,7 @@ module kgde_top_estimates (
             );
 
             // Capture read data at the macro
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge gated_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     read_fit[q]          <= 1'b0;
                     read_ring[q]         <= 1'b0;

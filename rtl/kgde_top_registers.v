@@ -3,6 +3,7 @@ module kgde_top_registers (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        link_rst_n,
+    input  wire        scan_mode,
     input  wire [79:0] shadow_port,
     input  wire [12:0] shadow_sweep,
     output reg  [79:0] config_port,
@@ -43,6 +44,9 @@ module kgde_top_registers (
     reg  [63:0] frame_errors;
     reg         read_waiting;
     reg         read_issued;
+    reg         config_loaded;
+    wire        gated_clk;
+    wire        loading = (load_sync != load_ack);
 
     // Handshake synchronizers
     kgde_sync u_load_sync (
@@ -66,8 +70,24 @@ module kgde_top_registers (
         .q     (copy_sync)
     );
 
-    // Load all shadows together
+    // Run for a load and the clamp after it, a frame error or a read
+    kgde_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (loading | config_loaded | (|sts_frame_error) | read_waiting),
+        .test_enable (scan_mode),
+        .gated_clk   (gated_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_loaded <= 1'b0;
+        end else begin
+            config_loaded <= loading;
+        end
+    end
+
+    // Load all shadows together
+    always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             config_port  <= {4{PORT_RESET}};
             config_sweep <= SWEEP_RESET;
@@ -83,7 +103,7 @@ module kgde_top_registers (
         for (q = 0; q < 4; q = q + 1) begin : g_port
             wire [9:0] requested = config_port[20*q+10 +: 10];
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge gated_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     loop_delay[10*q +: 10] <= 10'd16;
                 end else begin
@@ -92,7 +112,7 @@ module kgde_top_registers (
             end
 
             // Count frame errors
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge gated_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     frame_errors[16*q +: 16] <= 16'd0;
                 end else if (sts_frame_error[q]) begin
@@ -140,12 +160,24 @@ module kgde_top_registers (
     assign store_port    = read_address[9:8] - 2'd1;
     assign store_address = read_address[7:0];
 
+    // Hold the read reply
+    always @(posedge gated_clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            read_data <= 32'd0;
+        end else if (read_waiting) begin
+            if (!estimate_address) begin
+                read_data <= register_word;
+            end else if (store_return) begin
+                read_data <= store_data;
+            end
+        end
+    end
+
     // Acknowledge handshakes and answer reads
     always @(posedge clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
             load_ack       <= 1'b0;
             read_ack       <= 1'b0;
-            read_data      <= 32'd0;
             read_waiting   <= 1'b0;
             read_issued    <= 1'b0;
             copy_ack       <= 1'b0;
@@ -166,11 +198,9 @@ module kgde_top_registers (
             end
             if (read_waiting) begin
                 if (!estimate_address) begin
-                    read_data    <= register_word;
                     read_ack     <= read_sync;
                     read_waiting <= 1'b0;
                 end else if (store_return) begin
-                    read_data    <= store_data;
                     read_ack     <= read_sync;
                     read_waiting <= 1'b0;
                     read_issued  <= 1'b0;

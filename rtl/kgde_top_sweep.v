@@ -4,6 +4,7 @@
 module kgde_top_sweep (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_mode,
     input  wire        run,
     input  wire [7:0]  timeout,
     input  wire [3:0]  tries,
@@ -166,6 +167,18 @@ module kgde_top_sweep (
         drop = timed_out | exhausted;
     end
 
+    // Run while a sweep is on, and through the guard after one stops
+    // Every pulse that is set when the sequencer returns to IDLE also starts
+    // the guard, so the gate stays open until the pulse has fallen.
+    wire gated_clk;
+
+    kgde_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (run | (state != IDLE) | (guard != 5'd0)),
+        .test_enable (scan_mode),
+        .gated_clk   (gated_clk)
+    );
+
     wire timer_expired = (timer_frame == timeout_frames);
     wire queue_blocked = |(queue_full & dwell_ports);
     wire last_load     = ({1'b0, load_index} + 3'd1 >= {1'b0, bin_count});
@@ -182,7 +195,7 @@ module kgde_top_sweep (
                 last_written1[q] = written1[C*q + C - 1];
             end
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge gated_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     store_write[q]          <= 1'b0;
                     store_address[8*q +: 8] <= 8'd0;
@@ -205,7 +218,7 @@ module kgde_top_sweep (
     endgenerate
 
     // Step through the dwells
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             state             <= IDLE;
             load_index        <= 2'd0;
