@@ -424,9 +424,31 @@ together. Reads fetch the ``clk``-domain value through a second handshake.
 Clock gates
 ~~~~~~~~~~~
 
-The fit engine, the pilot generator and each port's input and output
-registers are behind clock gates, so that an idle subsystem clocks little
-beyond its trunk.
+Every group of the top's ``clk`` registers that changes only on an event is
+behind its own clock gate, so that an idle subsystem clocks little beyond its
+trunk. A gate opens on its registers' load conditions and stays open until
+every pulse they hold has fallen, and each register keeps its load condition
+behind the gate.
+
+=========================  =================================================
+Registers                  Gate open while
+=========================  =================================================
+port input register        ``rx_valid``
+port output register       the partition's ``tx_valid``
+spine estimate registers   any partition's ``est_valid``
+sweep sequencer            ``run``, a state other than idle, or the guard
+fit queues and grant       a bin offered, held or queued, or a grant slot
+fit engine                 ``start``, or a phase other than idle
+estimate stores            filling, a write or accepted read, or a request
+                           or its read data in flight
+sample-domain registers    a shadow load and the cycle after it, a frame
+                           error, or a ring read waiting
+pilot generator            a load, go or stop, or a tone running or draining
+=========================  =================================================
+
+The valid and status flags at the spine, the handshake and synchronizer
+flops, the SRAMs' clock pins and the ``ring_clk`` domain stay on the
+free-running clock.
 
 Floorplan and clocking
 ----------------------
