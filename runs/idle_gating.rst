@@ -102,28 +102,54 @@ has no scan flops yet.
 Estimated idle power
 --------------------
 
-The routed top does not exist yet, so the new ratio is estimated from the
-figures above. For each gated register, its idle power less its leakage and
-its share of the tree above it are removed, in the workload scaled by one
-minus its gate's duty. Each new gate is charged the mean of what the ten
-existing gates and the delay buffers ahead of them draw (0.194 mW, 0.089 to
-0.268 mW). A gate that stays shut is taken to draw nothing below it.
+The routed top does not exist yet, so the new ratio is estimated in two
+ways, each applied to the measured figures of ``make idle_power``.
+
+The tree share method removes, for each gated register, its idle power less
+its leakage and its share of the routed tree above it, in the workload
+scaled by one minus its gate's duty. Each new gate is charged the mean of
+what the ten existing gates and the delay buffers ahead of them draw
+(0.194 mW, 0.089 to 0.268 mW).
+
+The tree trial ran the flow on the new netlist up to the clock tree, in a
+build folder of its own, and read the tree in OpenSTA with clock activity
+alone and placement parasitics, next to ``build/kgde_top/cts.odb`` of the
+present top. The free-running tree, with its delay buffers and gates, falls
+from 10.29 to 4.58 mW, and the registers on it from 1,249 to 43, each
+counted at the 4.77 uW that it draws in the routed idle run. The new gated
+trees draw the following when open, and in the workload each is counted at
+its duty:
+
+========================  =========  ========  ======
+Gate                      Registers  Tree mW   Duty
+========================  =========  ========  ======
+``u_estimate_gate``       140        1.86      0.6%
+``u_sweep.u_gate``        321        2.45      100%
+``u_arbiter.u_gate``      186        1.04      20.5%
+``u_estimates.u_gate``    329        1.68      4.4%
+``u_registers.u_gate``    229        1.54      1.0%
+========================  =========  ========  ======
 
 ==================================  ========  ===========  ======
 Case                                Idle mW   Workload mW  Ratio
 ==================================  ========  ===========  ======
 before (``make idle_power``)        30.58     139.36       21.94%
-after, gates cost nothing           17.58     130.42       13.48%
-after, mean gate cost               18.55     131.39       14.12%
-after, twice that cost              19.52     132.37       14.75%
+tree share, gates cost nothing      17.58     130.42       13.48%
+tree share, mean gate cost          18.55     131.39       14.12%
+tree share, twice that cost         19.52     132.37       14.75%
+tree trial                          19.11     132.45       14.43%
 ==================================  ========  ===========  ======
 
-The gates save 13.0 mW in idle and 8.9 mW in the workload. The estimate
-assumes that clock tree synthesis builds the new branches as it built the
-old ones. The existing gates have 0 to 23 ``sg13g2_buf_16`` delay buffers in
-front of them (125 in all), and the new gates may take more or fewer. At
-0.47 mW a gate, 2.4 times the mean, the ratio reaches 15%. Only
-``make idle_power`` on the routed top decides.
+By the tree trial, the gates save about 11.5 mW in idle and 6.9 mW in the
+workload, which puts the ratio at 14.4%, about 0.8 mW of idle power under
+the limit.
+The trial puts 141 delay buffers (``sg13g2_buf_16``) ahead of the gates,
+where the present top has 125, and they draw 2.86 mW, more than half of
+what is left on the free-running tree. That margin depends on how the
+later stages rebuild and repair the tree, and only ``make idle_power`` on
+the routed top decides. The trial's clock tree stage reports a setup WNS of
+-3.147 ns and a hold WNS of -1.978 ns, against -3.224 and -1.929 ns at the
+same stage of the present top. The later stages repair both.
 
 Not run or open
 ---------------
@@ -135,7 +161,9 @@ Not run or open
   input. The fit outputs (``fit_start``, ``fit_port``, ``fit_bin``,
   ``fit_queued``) are now behind a gate, and their registers must stay
   within 500 ps of the mean arrival at the port registers.
-* Hold on the new gated branches is repaired by the flow as elsewhere.
+* Hold on the new gated branches was not checked.
+* ``signoff/kgde_top.toml`` must take the renumbered crossing names when
+  the top is rebuilt from this RTL.
 
 The figures come from these commands, run from the project's root with at
 most four threads, each into its own folder:
@@ -151,6 +179,9 @@ most four threads, each into its own folder:
   ``build/kgde_eq/final.v`` with their parasitics and the idle and workload
   activity files of ``make idle_power``, at slow;
 * the bench's ``idle`` and ``workload`` runs on the RTL in Verilator, with a
-  wrapper that counts the cycles each gate's enable is high.
+  wrapper that counts the cycles each gate's enable is high;
+* ``make build/kgde_top/cts.odb LEVEL=kgde_top BLOCK_REBUILD=no`` with
+  ``build`` outside the repository, and ``sta::instance_power`` on that
+  database and on ``build/kgde_top/cts.odb``.
 
 The power and duty scripts are not kept in the repository.
