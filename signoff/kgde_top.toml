@@ -129,80 +129,80 @@ reason = "held while its handshake is in flight and taken on the synchronized to
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31673_", "_31674_", "_31676_", "_31677_", "_31679_", "_31680_", "_31682_", "_31683_"]
+from = ["_31751_", "_31752_", "_31754_", "_31755_", "_31757_", "_31758_", "_31760_", "_31761_"]
 to = ["config_port"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31684_"]
-to = ["_31705_"]
+from = ["_31762_"]
+to = ["_31741_"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31681_"]
-to = ["_31702_"]
+from = ["_31759_"]
+to = ["_31738_"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31678_"]
-to = ["_31699_"]
+from = ["_31756_"]
+to = ["_31735_"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31675_"]
-to = ["_31696_"]
+from = ["_31753_"]
+to = ["_31732_"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31672_"]
-to = ["_31693_"]
+from = ["_31750_"]
+to = ["_31729_"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31671_"]
-to = ["_31692_"]
+from = ["_31749_"]
+to = ["_31728_"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31705_"]
-to = ["_31684_"]
+from = ["_31741_"]
+to = ["_31762_"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31702_"]
-to = ["_31681_"]
+from = ["_31738_"]
+to = ["_31759_"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31699_"]
-to = ["_31678_"]
+from = ["_31735_"]
+to = ["_31756_"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31696_"]
-to = ["_31675_"]
+from = ["_31732_"]
+to = ["_31753_"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31693_"]
-to = ["_31672_"]
+from = ["_31729_"]
+to = ["_31750_"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31692_"]
-to = ["_31671_"]
+from = ["_31728_"]
+to = ["_31749_"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
 
 [[crossing]]
