@@ -5,7 +5,7 @@ LAYOUT_THREADS ?= 3
 LAYOUT_PYTHON ?= python3
 LAYOUT_OPENROAD = env THREADS=$(LAYOUT_THREADS) openroad -no_init -no_splash -exit
 
-.PHONY: clock_slew outline flat_ir flat_ir_partition flat_ir_top flat_ir_compose netlist_of_db selftest_layout
+.PHONY: clock_slew outline flat_ir flat_ir_inputs flat_ir_partition flat_ir_top flat_ir_compose netlist_of_db selftest_layout
 
 # Slow-corner views of both levels' cells and SRAMs
 LAYOUT_MACROS = $(sort $(foreach level,kgde_eq kgde_top,$(shell sed -n 's/^export MACRO_MASTERS := //p' flow/config/$(level).mk)))
@@ -24,45 +24,63 @@ outline:
 	status=$$?; grep -v '^\[INFO ODB' $(LAYOUT_OUT)/outline/$(LEVEL).log; exit $$status
 
 # Flat static IR drop, the partition's drop below its pins added to the
-# top's drop at the vias onto them
+# top's drop at the vias onto them, both at the workload's activity
 LAYOUT_PARTITION := kgde_eq
 LAYOUT_PARTITION_PIN_LAYER = $(shell sed -n 's/^export SUPPLY_PIN_LAYER := //p' flow/config/$(LAYOUT_PARTITION).mk)
 FLAT_IR_PARTITION_DB ?= build/kgde_eq/final.odb
-FLAT_IR_PARTITION_SPEF ?= build/kgde_eq/final.spef
+FLAT_IR_PARTITION_SPEF ?= build/kgde_eq/final_slow.spef
 FLAT_IR_PARTITION_SDC ?= sdc/kgde_eq_func.sdc
 FLAT_IR_PARTITION_LIB ?= build/kgde_eq/final/kgde_eq_slow.lib
 FLAT_IR_TOP_DB ?= build/kgde_top/final.odb
-FLAT_IR_TOP_SPEF ?= build/kgde_top/final.spef
+FLAT_IR_TOP_SPEF ?= build/kgde_top/final_slow.spef
 FLAT_IR_TOP_SDC ?= sdc/kgde_top_func.sdc
 FLAT_IR_SUPPLY ?= $(shell echo $(notdir $(CELL_LIB_slow)) | sed -n 's/.*_\([0-9]\)p\([0-9]*\)V_.*/\1.\2/p')
-FLAT_IR_ACTIVITY ?= 0.1
+FLAT_IR_ACTIVITY ?= $(POWER_OUT)/workload.saif
+FLAT_IR_SCOPE ?= $(POWER_SCOPE)
+FLAT_IR_INSTANCES ?= $(FLAT_INSTANCES)
+FLAT_IR_ANNOTATED_MIN ?= $(POWER_ANNOTATED_MIN)
 FLAT_IR_LIMIT_PCT ?= 3
 FLAT_IR_SOURCES ?= edge
 FLAT_IR_EDGE ?= 2.0
 FLAT_IR_OUT ?= $(LAYOUT_OUT)/flat_ir
 FLAT_IR_SPOIL ?= none
-FLAT_IR_ENV = IR_SUPPLY=$(FLAT_IR_SUPPLY) IR_ACTIVITY=$(FLAT_IR_ACTIVITY) IR_EDGE=$(FLAT_IR_EDGE) RC_SETTINGS=$(RC_SETTINGS)
+FLAT_IR_ENV = IR_SUPPLY=$(FLAT_IR_SUPPLY) IR_ACTIVITY=$(FLAT_IR_ACTIVITY) IR_ANNOTATED_MIN=$(FLAT_IR_ANNOTATED_MIN) \
+    IR_EDGE=$(FLAT_IR_EDGE) RC_SETTINGS=$(RC_SETTINGS)
 
-flat_ir_partition:
+# Bring the workload's activity up to date through the idle power rules,
+# then check every input before the first solve. The activity path is
+# known only once checks_flat.mk is read, so it is made by a second make
+# rather than named as a prerequisite.
+flat_ir_inputs:
+	@echo "flat_ir: activity $(FLAT_IR_ACTIVITY)"
+	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLAT_IR_ACTIVITY) \
+	    || { echo "flat_ir: no workload activity $(FLAT_IR_ACTIVITY), so neither half can run"; exit 1; }
+	@for file in $(FLAT_IR_ACTIVITY) $(FLAT_IR_PARTITION_DB) $(FLAT_IR_PARTITION_LIB) $(FLAT_IR_TOP_DB) \
+	    $(filter-out placement,$(FLAT_IR_PARTITION_SPEF) $(FLAT_IR_TOP_SPEF)); do \
+	    test -s $$file || { echo "flat_ir: $$file does not exist, so the check cannot run"; exit 1; }; done
+	@test -n "$(FLAT_IR_SCOPE)" -a -n "$(FLAT_IR_INSTANCES)" || { echo "flat_ir: no activity scope or partition instance named"; exit 1; }
+
+flat_ir_partition: flat_ir_inputs
 	@mkdir -p $(FLAT_IR_OUT)/partition
-	@rm -f $(FLAT_IR_OUT)/partition/*
-	@echo "flat_ir: partition half on $(FLAT_IR_PARTITION_DB)"
+	@rm -rf $(FLAT_IR_OUT)/partition/*
+	@echo "flat_ir: partition half on $(FLAT_IR_PARTITION_DB) at the activity of $(FLAT_IR_INSTANCES)"
 	@env $(FLAT_IR_ENV) IR_ROLE=partition IR_OUT=$(FLAT_IR_OUT)/partition IR_DB=$(FLAT_IR_PARTITION_DB) \
 	    IR_SPEF=$(FLAT_IR_PARTITION_SPEF) IR_SDC="$(FLAT_IR_PARTITION_SDC)" IR_LIBS="$(LAYOUT_LIBS)" \
-	    IR_SOURCES=pins IR_SPOIL=$(FLAT_IR_SPOIL) \
+	    IR_SCOPES="$(addprefix $(FLAT_IR_SCOPE)/,$(FLAT_IR_INSTANCES))" IR_SOURCES=pins IR_SPOIL=$(FLAT_IR_SPOIL) \
 	    $(LAYOUT_OPENROAD) scripts/layout_checks/ir_level.tcl > $(FLAT_IR_OUT)/partition/ir.log 2>&1 \
 	    || { tail -20 $(FLAT_IR_OUT)/partition/ir.log; echo "flat_ir: partition half failed, see $(FLAT_IR_OUT)/partition/ir.log"; exit 1; }
+	@grep -E '^(u_|VDD:|VSS:)' $(FLAT_IR_OUT)/partition/ir.log | sed 's/^/flat_ir:   /'
 
 flat_ir_top: flat_ir_partition
 	@mkdir -p $(FLAT_IR_OUT)/top
 	@rm -f $(FLAT_IR_OUT)/top/*
-	@if [ ! -f $(FLAT_IR_TOP_DB) ]; then echo "flat_ir: $(FLAT_IR_TOP_DB) does not exist, the top half waits for the routed top"; exit 0; fi; \
-	echo "flat_ir: top half on $(FLAT_IR_TOP_DB)"; \
-	power=$$(sed -n 's/^total_w //p' $(FLAT_IR_OUT)/partition/power.txt); \
+	@echo "flat_ir: top half on $(FLAT_IR_TOP_DB)"
+	@power=$$(sed -n 's/^total_w //p' $(FLAT_IR_OUT)/partition/power.txt); \
 	test -n "$$power" || { echo "flat_ir: no partition power in $(FLAT_IR_OUT)/partition/power.txt"; exit 1; }; \
 	env $(FLAT_IR_ENV) IR_ROLE=top IR_OUT=$(FLAT_IR_OUT)/top IR_DB=$(FLAT_IR_TOP_DB) \
 	    IR_SPEF=$(FLAT_IR_TOP_SPEF) IR_SDC="$(FLAT_IR_TOP_SDC)" IR_LIBS="$(LAYOUT_LIBS) $(FLAT_IR_PARTITION_LIB)" \
-	    IR_SOURCES=$(FLAT_IR_SOURCES) IR_SPOIL=none IR_BLOCK_MASTER=$(LAYOUT_PARTITION) IR_BLOCK_PIN_LAYER=$(LAYOUT_PARTITION_PIN_LAYER) IR_BLOCK_POWER=$$power \
+	    IR_SCOPES=$(FLAT_IR_SCOPE) IR_SOURCES=$(FLAT_IR_SOURCES) IR_SPOIL=none IR_BLOCK_MASTER=$(LAYOUT_PARTITION) \
+	    IR_BLOCK_PIN_LAYER=$(LAYOUT_PARTITION_PIN_LAYER) IR_BLOCK_POWER=$$power \
 	    $(LAYOUT_OPENROAD) scripts/layout_checks/ir_level.tcl > $(FLAT_IR_OUT)/top/ir.log 2>&1 \
 	    || { tail -20 $(FLAT_IR_OUT)/top/ir.log; echo "flat_ir: top half failed, see $(FLAT_IR_OUT)/top/ir.log"; exit 1; }
 
@@ -77,9 +95,10 @@ flat_ir: flat_ir_compose
 # Signoff times each level alone, so it sees the partition's clock pins only
 # behind its SDC's driving cell and never under the top's tree.
 CLOCK_SLEW_TOP_NETLIST ?= build/kgde_top/final.v
-CLOCK_SLEW_TOP_SPEF ?= build/kgde_top/final.spef
+# Each corner's SPEF, @CORNER@ standing for the corner's name
+CLOCK_SLEW_TOP_SPEF ?= build/kgde_top/final_@CORNER@.spef
 CLOCK_SLEW_PARTITION_NETLIST ?= build/kgde_eq/final.v
-CLOCK_SLEW_PARTITION_SPEF ?= build/kgde_eq/final.spef
+CLOCK_SLEW_PARTITION_SPEF ?= build/kgde_eq/final_@CORNER@.spef
 CLOCK_SLEW_SDC_func ?= sdc/kgde_top_func.sdc
 CLOCK_SLEW_SDC_shift ?= sdc/kgde_top_shift.sdc
 CLOCK_SLEW_CORNERS ?= slow typ fast
@@ -93,15 +112,15 @@ clock_slew_%:
 	echo "clock_slew: $$mode at $$corner"; \
 	env SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_LIBS="$(call CLOCK_SLEW_LIBS,$(word 2,$(subst ., ,$*)))" \
 	    SLEW_NETLISTS="$(CLOCK_SLEW_TOP_NETLIST) $(CLOCK_SLEW_PARTITION_NETLIST)" SLEW_TOP=kgde_top SLEW_PARTITION=$(LAYOUT_PARTITION) \
-	    SLEW_TOP_SPEF=$(CLOCK_SLEW_TOP_SPEF) SLEW_PARTITION_SPEF=$(CLOCK_SLEW_PARTITION_SPEF) \
+	    SLEW_TOP_SPEF=$(subst @CORNER@,$$corner,$(CLOCK_SLEW_TOP_SPEF)) SLEW_PARTITION_SPEF=$(subst @CORNER@,$$corner,$(CLOCK_SLEW_PARTITION_SPEF)) \
 	    SLEW_SDC="$(CLOCK_SLEW_SDC_$(word 1,$(subst ., ,$*)))" SLEW_OUT=$(CLOCK_SLEW_OUT) \
 	    sta -no_init -no_splash -exit scripts/layout_checks/clock_slew.tcl > $(CLOCK_SLEW_OUT)/$$mode.$$corner.log 2>&1 \
 	    || { tail -5 $(CLOCK_SLEW_OUT)/$$mode.$$corner.log; echo "clock_slew: $$mode at $$corner failed"; }
 
 clock_slew:
 	@if [ "$(LEVEL)" != kgde_top ]; then echo "clock_slew runs flat at the top (LEVEL=kgde_top); a level alone is signoff's"; exit 1; fi
-	@for file in $(CLOCK_SLEW_TOP_NETLIST) $(CLOCK_SLEW_PARTITION_NETLIST) $(CLOCK_SLEW_PARTITION_SPEF) \
-	    $(if $(filter none,$(CLOCK_SLEW_TOP_SPEF)),,$(CLOCK_SLEW_TOP_SPEF)); do \
+	@for file in $(CLOCK_SLEW_TOP_NETLIST) $(CLOCK_SLEW_PARTITION_NETLIST) \
+	    $(foreach c,$(CLOCK_SLEW_CORNERS),$(subst @CORNER@,$(c),$(CLOCK_SLEW_PARTITION_SPEF) $(filter-out none,$(CLOCK_SLEW_TOP_SPEF)))); do \
 	    test -f $$file || { echo "clock_slew: $$file does not exist"; exit 1; }; done
 	@mkdir -p $(CLOCK_SLEW_OUT)
 	@rm -f $(CLOCK_SLEW_OUT)/*.result
@@ -134,7 +153,7 @@ selftest_layout:
 		want=$$1; name=$$2; shift 2; \
 		if "$$@" > $(LAYOUT_SELFTEST_OUT)/$$name.log 2>&1; then got=pass; else got=fail; fi; \
 		if [ $$got = $$want ]; then \
-			echo "pass  $$name: $$want, $$(grep -m1 -E '^(FAIL|pass|miss|spoiling)' $(LAYOUT_SELFTEST_OUT)/$$name.log | cut -c1-90)"; passed=$$((passed + 1)); \
+			echo "pass  $$name: $$want, $$(grep -m1 -E '^(FAIL|pass|miss|spoiling|Error: ir_level|flat_ir: .*(does not exist|no workload))' $(LAYOUT_SELFTEST_OUT)/$$name.log | cut -c1-90)"; passed=$$((passed + 1)); \
 		else \
 			echo "FAIL  $$name: expected $$want, got $$got, see $(LAYOUT_SELFTEST_OUT)/$$name.log"; failed=$$((failed + 1)); \
 		fi; \
@@ -143,10 +162,13 @@ selftest_layout:
 	expect pass outline $$run outline; \
 	expect fail outline_channel $$run outline OUTLINE_SPOIL=channel; \
 	expect pass flat_ir $$run flat_ir FLAT_IR_OUT=$(LAYOUT_SELFTEST_OUT)/flat_ir; \
-	expect fail flat_ir_current $$run flat_ir FLAT_IR_OUT=$(LAYOUT_SELFTEST_OUT)/flat_ir_current FLAT_IR_SPOIL=current; \
-	expect fail flat_ir_west $$run flat_ir FLAT_IR_OUT=$(LAYOUT_SELFTEST_OUT)/flat_ir_west FLAT_IR_SPOIL=west; \
-	expect fail flat_ir_source $$run flat_ir FLAT_IR_OUT=$(LAYOUT_SELFTEST_OUT)/flat_ir_source FLAT_IR_SPOIL=source; \
+	single="FLAT_IR_INSTANCES=$(firstword $(FLAT_IR_INSTANCES))"; \
+	expect fail flat_ir_current $$run flat_ir FLAT_IR_OUT=$(LAYOUT_SELFTEST_OUT)/flat_ir_current FLAT_IR_SPOIL=current $$single; \
+	expect fail flat_ir_west $$run flat_ir FLAT_IR_OUT=$(LAYOUT_SELFTEST_OUT)/flat_ir_west FLAT_IR_SPOIL=west $$single; \
+	expect fail flat_ir_source $$run flat_ir FLAT_IR_OUT=$(LAYOUT_SELFTEST_OUT)/flat_ir_source FLAT_IR_SPOIL=source $$single; \
 	expect fail flat_ir_no_top $$run flat_ir FLAT_IR_OUT=$(LAYOUT_SELFTEST_OUT)/flat_ir_no_top FLAT_IR_TOP_DB=$(LAYOUT_SELFTEST_OUT)/missing.odb; \
+	expect fail flat_ir_no_activity $$run flat_ir FLAT_IR_OUT=$(LAYOUT_SELFTEST_OUT)/flat_ir_no_activity FLAT_IR_ACTIVITY=$(LAYOUT_SELFTEST_OUT)/missing.saif; \
+	expect fail flat_ir_scope $$run flat_ir FLAT_IR_OUT=$(LAYOUT_SELFTEST_OUT)/flat_ir_scope FLAT_IR_SCOPE=$(patsubst %/,%,$(dir $(FLAT_IR_SCOPE))) $$single; \
 	sed -E 's/^set_max_transition [0-9.]+/set_max_transition 0.05/' sdc/kgde_top.sdc > $(LAYOUT_SELFTEST_OUT)/kgde_top.sdc; \
 	sed 's#source sdc/kgde_top.sdc#source $(LAYOUT_SELFTEST_OUT)/kgde_top.sdc#' sdc/kgde_top_func.sdc > $(LAYOUT_SELFTEST_OUT)/kgde_top_func.sdc; \
 	grep -q '^set_max_transition 0.05 ' $(LAYOUT_SELFTEST_OUT)/kgde_top.sdc && grep -q '$(LAYOUT_SELFTEST_OUT)' $(LAYOUT_SELFTEST_OUT)/kgde_top_func.sdc \

@@ -32,20 +32,43 @@ if {$::env(IR_SPEF) eq "placement"} {
     read_spef $::env(IR_SPEF)
 }
 
-# Set vectorless activity and measure power
-set_power_activity -input -activity $::env(IR_ACTIVITY)
-report_power -digits 4
-set total [lindex [sta::design_power [sta::cmd_scene]] 3]
-set file [open $folder/power.txt w]
-puts $file "total_w $total"
-puts $file "activity $::env(IR_ACTIVITY)"
-puts $file "supply_v $supply"
-puts $file "wires $::env(IR_SPEF)"
-close $file
-puts [format "power %.4f W at slow, input activity %s" $total $::env(IR_ACTIVITY)]
+# Annotate the workload's activity at a scope of its trace and measure power
+set activity $::env(IR_ACTIVITY)
+if {![file readable $activity] || [file size $activity] == 0} {
+    error "missing or empty activity file $activity"
+}
+proc annotate {scope} {
+    read_saif -scope $scope $::activity
+    with_output_to_variable report report_activity_annotation
+    if {![regexp -line {^\s*saif\s+(\d+)\s*$} $report -> annotated]} {
+        set annotated 0
+    }
+    if {![regexp -line {^\s*unannotated\s+(\d+)\s*$} $report -> unannotated]} {
+        error "report_activity_annotation: no unannotated count in '$report'"
+    }
+    set share [expr {double($annotated) / max(1, $annotated + $unannotated)}]
+    puts [format "%s: %d pins annotated, %d not, %.1f%%" $scope $annotated $unannotated [expr {100 * $share}]]
+    if {$share < $::env(IR_ANNOTATED_MIN)} {
+        error [format "the activity at %s annotates %.1f%% of the pins, under %.1f%%: wrong scope or netlist?" \
+            $scope [expr {100 * $share}] [expr {100 * $::env(IR_ANNOTATED_MIN)}]]
+    }
+    report_power -digits 4
+    set total [lindex [sta::design_power [sta::cmd_scene]] 3]
+    puts [format "power %.4f W at slow, activity of %s" $total $scope]
+    return $total
+}
 
 set blocks {}
 if {$role eq "top"} {
+    set scope $::env(IR_SCOPES)
+    set total [annotate $scope]
+    set file [open $folder/power.txt w]
+    puts $file "total_w $total"
+    puts $file "activity $activity at $scope"
+    puts $file "supply_v $supply"
+    puts $file "wires $::env(IR_SPEF)"
+    close $file
+
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $::env(IR_BLOCK_MASTER)} {
             lappend blocks $inst
@@ -160,25 +183,101 @@ foreach net {VDD VSS} {
     }
 }
 
-# Spoil the input on request
-if {$::env(IR_SPOIL) eq "current"} {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE"} {
-            puts "spoiling: [$inst getName] draws 1 W"
-            set_pdnsim_inst_power -inst [$inst getName] -power 1.0 -corner slow
-            break
-        }
-    }
-} elseif {$::env(IR_SPOIL) eq "source"} {
+# Note the spoiled input
+if {$::env(IR_SPOIL) eq "source"} {
     puts "spoiling: each rail fed at its first pin shape only"
 } elseif {$::env(IR_SPOIL) eq "west"} {
     puts "spoiling: each rail fed at the pins in the west half only"
 }
+set spoiled {}
+if {$::env(IR_SPOIL) eq "current"} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE"} {
+            set spoiled [$inst getName]
+            break
+        }
+    }
+}
 
-# Solve each rail
-set_pdnsim_net_voltage -net VDD -voltage $supply -corner slow
-set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner slow
-foreach net {VDD VSS} {
-    analyze_power_grid -net $net -corner slow -voltage_file $folder/$net.voltage.csv -error_file $folder/$net.errors.txt
+# Solve each rail into a folder and return the worst drop of each
+proc solve {where expected} {
+    file mkdir $where
+    psm::clear_solvers
+    if {$::spoiled ne ""} {
+        puts "spoiling: $::spoiled draws 1 W"
+        set_pdnsim_inst_power -inst $::spoiled -power 1.0 -corner slow
+    }
+    set_pdnsim_net_voltage -net VDD -voltage $::supply -corner slow
+    set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner slow
+    set result {}
+    foreach net {VDD VSS} {
+        utl::teeStringBegin
+        analyze_power_grid -net $net -corner slow -voltage_file $where/$net.voltage.csv -error_file $where/$net.errors.txt
+        set text [utl::teeStringEnd]
+
+        # Check that the solver drew the power just measured, not an earlier scope's
+        if {![regexp {Total power\s*:\s*(\S+) W} $text -> drawn]} {
+            error "no total power in the solver's report for $net"
+        }
+        if {$::spoiled eq "" && abs($drawn - $expected) > 0.01 * $expected} {
+            error "the solver drew $drawn W on $net, not the $expected W expected"
+        }
+
+        # Take the worst drop from the voltages that the composition reads
+        set worst 0.0
+        set stream [open $where/$net.voltage.csv]
+        gets $stream
+        while {[gets $stream line] >= 0} {
+            set voltage [lindex [split $line ,] end]
+            set worst [expr {max($worst, $net eq "VDD" ? $::supply - $voltage : $voltage)}]
+        }
+        close $stream
+        dict set result $net $worst
+    }
+    return $result
+}
+
+if {$role eq "top"} {
+    solve $folder [expr {$total + [llength $blocks] * $::env(IR_BLOCK_POWER)}]
+} else {
+    # Solve the partition at each placement's activity and keep the worst of each rail
+    set most 0.0
+    foreach scope $::env(IR_SCOPES) {
+        set instance [lindex [split $scope /] end]
+        set total [annotate $scope]
+        set drops [solve $folder/$instance $total]
+        set file [open $folder/$instance/power.txt w]
+        puts $file "total_w $total"
+        puts $file "activity $activity at $scope"
+        puts $file "supply_v $supply"
+        puts $file "wires $::env(IR_SPEF)"
+        close $file
+        puts [format "%s: %.1f mW, VDD %.2f mV, VSS %.2f mV" $instance [expr {$total * 1e3}] \
+            [expr {[dict get $drops VDD] * 1e3}] [expr {[dict get $drops VSS] * 1e3}]]
+        foreach net {VDD VSS} {
+            if {![info exists worst($net)] || [dict get $drops $net] > [lindex $worst($net) 1]} {
+                set worst($net) [list $instance [dict get $drops $net]]
+            }
+        }
+        if {$total > $most} {
+            set most $total
+            set busiest $instance
+        }
+    }
+    if {![info exists busiest]} {
+        error "no scope of the activity file to analyse"
+    }
+
+    # Hand the composition the worst rail of any placement and the busiest's power
+    foreach net {VDD VSS} {
+        file copy -force $folder/[lindex $worst($net) 0]/$net.voltage.csv $folder/$net.voltage.csv
+        puts "$net: worst at [lindex $worst($net) 0]"
+    }
+    set file [open $folder/power.txt w]
+    puts $file "total_w $most"
+    puts $file "activity of the workload at $busiest (busiest), worst VDD at [lindex $worst(VDD) 0], worst VSS at [lindex $worst(VSS) 0]"
+    puts $file "supply_v $supply"
+    puts $file "wires $::env(IR_SPEF)"
+    close $file
 }
 puts "ir $role done"
