@@ -20,8 +20,10 @@ export CLOCK_PIN_SLEW := 0.15
 export CLOCK_PIN_BUFFER := sg13g2_buf_8
 export CLOCK_MAX_FANOUT := 8
 
-# Global routing: adjustments as layer:fraction, and antenna repair
-export ROUTE_ADJUSTMENTS ?= Metal1:0.3 Metal2:0.3 Metal3:0.3 Metal4:0.3 Metal5:0.3
+# Global routing: adjustments as layer:fraction, and antenna repair. The
+# horizontal layers keep more of their tracks, since every net of a macro
+# channel leaves it sideways at the channel's two mouths.
+export ROUTE_ADJUSTMENTS ?= Metal1:0.3 Metal2:0.3 Metal3:0.2 Metal4:0.3 Metal5:0.2
 export ROUTE_CONGESTION_ITERATIONS := 20
 export DIODE_CELL := sg13g2_antennanp
 export ANTENNA_ITERATIONS := 5
@@ -52,8 +54,25 @@ INPUT_detail_route := $(OUT)/global_route.odb $(BACKEND_FILES)
 INPUT_eco := $(OUT)/detail_route.odb $(BACKEND_FILES)
 INPUT_fill := $(OUT)/eco.odb $(BACKEND_FILES)
 INPUT_final := $(OUT)/fill.odb $(BACKEND_FILES)
-BACKEND_STAGES := cts post_cts global_route detail_route eco fill final
+BACKEND_STAGES := cts post_cts global_route detail_route fill final
 $(foreach s,$(BACKEND_STAGES),$(eval $(call stage,$(s))))
+
+# ECO: rounds of repair and routing on the routed database, each in a
+# session of its own from the one before, until nothing fails or the last;
+# the round that ends copies its database to eco.odb
+export ECO_ROUNDS := 3
+$(OUT)/eco.sum: $(INPUT_eco) flow/scripts/eco.tcl $(STAGE_FILES) FORCE | $(OUT)/logs
+	@$(STAMP) $@ "$(SETTINGS)" $(filter-out FORCE,$^)
+
+$(OUT)/eco.odb: $(OUT)/eco.sum
+	@rm -f $(OUT)/eco.odb $(OUT)/eco_*.odb
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    echo "[$(LEVEL)] eco round $$round"; start=$$(date +%s); \
+	    ECO_ROUND=$$round $(OPENROAD) flow/scripts/eco.tcl > $(OUT)/logs/eco_$$round.log 2>&1 || \
+	        { tail -40 $(OUT)/logs/eco_$$round.log; echo "[$(LEVEL)] eco round $$round failed, see $(OUT)/logs/eco_$$round.log"; exit 1; }; \
+	    echo "[$(LEVEL)] eco round $$round done in $$(( $$(date +%s) - start )) s: $$(grep '^ECO round' $(OUT)/logs/eco_$$round.log)"; \
+	    if [ -f $(OUT)/eco.odb ]; then break; fi; \
+	done; test -f $(OUT)/eco.odb
 
 .PHONY: route final gds abstract_final figures
 route: $(OUT)/detail_route.odb
@@ -77,7 +96,8 @@ $(OUT)/final.png: $(OUT)/final.gds flow/scripts/image.py
 
 # Figures of each stage
 figures:
-	@cat $(foreach s,$(BACKEND_STAGES),$(wildcard $(OUT)/$(s).figures))
+	@cat $(wildcard $(foreach s,cts post_cts global_route detail_route,$(OUT)/$(s).figures) \
+	    $(sort $(wildcard $(OUT)/eco_*.figures)) $(foreach s,fill final,$(OUT)/$(s).figures))
 
 # Abstract of the routed block, a session for each corner's view so that no
 # corner takes another's delays

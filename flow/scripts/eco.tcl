@@ -2,7 +2,9 @@
 source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
 set ::clock_tree_built 1
-open_stage detail_route
+set round $::env(ECO_ROUND)
+set previous [expr {$round == 1 ? "detail_route" : "eco_[expr {$round - 1}]"}]
+open_stage $previous
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
@@ -35,7 +37,7 @@ global_route -start_incremental
 # routing and the nets that repair changes from their new routes
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [corner_spef $out/detail_route.spef $corner]
+    read_spef -corner $corner [corner_spef $out/$previous.spef $corner]
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -160,11 +162,13 @@ dict for {name net} $touched {
     }
 }
 puts "ECO nets rerouted [dict size $touched]"
-global_route -end_incremental
+# Leave what congestion remains to the detailed router, whose violations
+# stop the stage below
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_eco_$round.rpt
 global_connect
 
 # Route the changed nets, then repair the antennas they break
-set arguments [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1 -output_drc $out/reports/eco_drc.rpt]
+set arguments [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1 -output_drc $out/reports/eco_${round}_drc.rpt]
 detailed_route {*}$arguments
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ANTENNA_ITERATIONS)} {
@@ -173,22 +177,41 @@ while {[check_antennas] && $rounds < $::env(ANTENNA_ITERATIONS)} {
     detailed_route {*}$arguments
     incr rounds
 }
-check_antennas -report_file $out/reports/antennas_eco.rpt
+check_antennas -report_file $out/reports/antennas_eco_$round.rpt
 
 set violations [drt::detailed_route_num_drvs]
 puts "router violations $violations"
 if {$violations} {
     write_db $out/eco_failed.odb
-    error "the ECO route left $violations violations, see $out/reports/eco_drc.rpt"
+    error "the ECO route left $violations violations, see $out/reports/eco_${round}_drc.rpt"
 }
 if {![design_is_routed]} {
     error "some nets are not routed"
 }
-save_stage eco
+save_stage eco_$round
 
-# Time the repaired wires
-extract_wires $out/eco.spef
+# Time the repaired wires, and end the rounds once nothing fails or at
+# the last
+extract_wires $out/eco_$round.spef
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3
 report_checks -path_delay min -scenes fast -digits 3
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [sta::redirect_string_end]
+puts $electrical
 report_design_area
-record_stage eco [list violations $violations nets [dict size $touched]]
+record_stage eco_$round [list violations $violations nets [dict size $touched]]
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set misses [regexp -all {VIOLATED} $electrical]
+puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, electrical misses %d" $round $setup $hold $misses]
+if {($setup >= 0 && $hold >= 0 && $misses == 0) || $round == $::env(ECO_ROUNDS)} {
+    foreach suffix {odb spef} {
+        file copy -force $out/eco_$round.$suffix $out/eco.$suffix
+    }
+    foreach corner [dict keys $::env(RC_CAP_SCALE)] {
+        file copy -force [corner_spef $out/eco_$round.spef $corner] [corner_spef $out/eco.spef $corner]
+    }
+    file copy -force $out/eco_$round.figures $out/eco.figures
+    puts "ECO ends after round $round"
+}
