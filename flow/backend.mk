@@ -24,6 +24,11 @@ export CLOCK_MAX_FANOUT := 8
 # horizontal layers keep more of their tracks, since every net of a macro
 # channel leaves it sideways at the channel's two mouths.
 export ROUTE_ADJUSTMENTS ?= Metal1:0.3 Metal2:0.3 Metal3:0.2 Metal4:0.3 Metal5:0.2
+# The ECO's global route gives the horizontal layers nearly all their
+# tracks: its incremental route cannot rip up, and its repairs at a
+# channel's mouth left guides there that the detailed router refused as
+# congested (DRT-0352), although the tracks themselves were free
+export ECO_ROUTE_ADJUSTMENTS ?= Metal1:0.3 Metal2:0.3 Metal3:0.1 Metal4:0.3 Metal5:0.1
 export ROUTE_CONGESTION_ITERATIONS := 20
 export DIODE_CELL := sg13g2_antennanp
 export ANTENNA_ITERATIONS := 5

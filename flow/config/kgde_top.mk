@@ -53,6 +53,7 @@ export SIGNAL_LAYERS := Metal1-TopMetal1
 # both north blocks, about 114 nets across 39.84 um, so the vertical layers
 # keep nearly all their tracks
 export ROUTE_ADJUSTMENTS := Metal1:0.3 Metal2:0.1 Metal3:0.3 Metal4:0.0 Metal5:0.3
+export ECO_ROUTE_ADJUSTMENTS := $(ROUTE_ADJUSTMENTS)
 
 # Power grid: rails, straps as layer:width:pitch:offset:spacing in um, the
 # layer pairs joined by vias, and the supply pins on the top strap layer.

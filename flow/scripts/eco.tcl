@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 # on which repair stops (RSZ-0074), and without a router in the session
 # every net change crashes in its callback
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
-foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
+foreach adjustment $::env(ECO_ROUTE_ADJUSTMENTS) {
     lassign [split $adjustment :] layer value
     set_global_routing_layer_adjustment $layer $value
 }
@@ -162,9 +162,7 @@ dict for {name net} $touched {
     }
 }
 puts "ECO nets rerouted [dict size $touched]"
-# Leave what congestion remains to the detailed router, whose violations
-# stop the stage below
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_eco_$round.rpt
+global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_$round.rpt
 global_connect
 
 # Route the changed nets, then repair the antennas they break
