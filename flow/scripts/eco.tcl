@@ -35,7 +35,10 @@ global_route -start_incremental
 
 # Repair setup, then hold, timing the routed wires as extracted after
 # routing and the nets that repair changes from their new routes
-estimate_parasitics -global_routing
+# Later rounds estimate new nets from the placement: repair from the
+# global routes stopped there on a net that its fresh route did not reach
+# (RSZ-0074)
+estimate_parasitics [expr {$round == 1 ? "-global_routing" : "-placement"}]
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner [corner_spef $out/$previous.spef $corner]
 }
@@ -110,6 +113,36 @@ dict for {name loads} $clock_loads {
 }
 puts "clock split buffers $split_buffers"
 
+# Buffer each SRAM read pin again where timing repair took its buffer
+# away, and keep every read buffer from then on; a pin left driving its
+# register across the channel broke the macro's 64 fF limit
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set read_buffers 0
+if {[info exists ::env(SRAM_READ_BUFFER)]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::env(MACRO_MASTERS)} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+            set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+            if {![llength $loads] && ![llength [$net getBTerms]]} continue
+            if {[llength $loads] == 1 && [string match sram_read_* [[[lindex $loads 0] getInst] getName]]} continue
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $::env(SRAM_READ_BUFFER) -net [$net getName] -location [list $x $y] \
+                -buffer_name sram_read_eco${round}_$read_buffers -net_name sram_read_eco${round}_net_$read_buffers
+            incr read_buffers
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match sram_read_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts "SRAM read buffers restored $read_buffers"
+
 # Repair slew, load and fanout on the routed wires
 repair_design_with_test_ports
 
@@ -139,7 +172,22 @@ foreach pin $chosen {
     incr delays
 }
 puts "hold delay cells $delays"
+
+# Legalize with every unchanged cell locked, so that only new and resized
+# cells move and the wires of their neighbours stay
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Drop the wires of every net on a new, resized or moved cell
@@ -162,7 +210,10 @@ dict for {name net} $touched {
     }
 }
 puts "ECO nets rerouted [dict size $touched]"
-global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_$round.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_$round.rpt} message]} {
+    write_db $out/eco_congested.odb
+    error "ECO round $round: $message"
+}
 global_connect
 
 # Route the changed nets, then repair the antennas they break
