@@ -144,10 +144,30 @@ foreach inst [$block getInsts] {
 puts "SRAM read buffers restored $read_buffers"
 
 # Repair slew, load and fanout on the routed wires
-repair_design_with_test_ports
-
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+# Later rounds repair setup by sizing and pin swaps alone: buffering there
+# needs a tree from the global routes, which stopped a third round on a net
+# that its fresh route did not reach (RSZ-0074). A round that still stops
+# so ends the rounds with the one before.
+set setup_options [expr {$round == 1 ? {} : {-skip_buffering -skip_gate_cloning}}]
+if {[catch {
+    repair_design_with_test_ports
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) {*}$setup_options
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+} message]} {
+    if {$round == 1 || ![string match *RSZ-0074* $message]} {
+        error $message
+    }
+    set kept [expr {$round - 1}]
+    foreach suffix {odb spef figures} {
+        file copy -force $out/eco_$kept.$suffix $out/eco.$suffix
+    }
+    foreach corner [dict keys $::env(RC_CAP_SCALE)] {
+        file copy -force [corner_spef $out/eco_$kept.spef $corner] [corner_spef $out/eco.spef $corner]
+    }
+    puts "ECO round $round: repair stopped ($message)"
+    puts "ECO ends after round $kept"
+    exit 0
+}
 
 # Put a delay cell before each endpoint that hold repair leaves (RSZ-0064),
 # where its setup slack can pay for it. Find them all first: a path
