@@ -144,17 +144,17 @@ foreach inst [$block getInsts] {
 puts "SRAM read buffers restored $read_buffers"
 
 # Repair slew, load and fanout on the routed wires
-# Later rounds repair setup by sizing and pin swaps alone: buffering there
-# needs a tree from the global routes, which stopped a third round on a net
-# that its fresh route did not reach (RSZ-0074). A round that still stops
-# so ends the rounds with the one before.
-set setup_options [expr {$round == 1 ? {} : {-skip_buffering -skip_gate_cloning}}]
+# Later rounds repair setup by sizing and pin swaps alone: a buffer added
+# or removed there needs the net's global route, and rounds stopped on
+# nets that their fresh route did not reach (RSZ-0074, GRT-0703). A round
+# that still stops ends the rounds with the one before.
+set setup_options [expr {$round == 1 ? {} : {-skip_buffering -skip_buffer_removal -skip_gate_cloning}}]
 if {[catch {
     repair_design_with_test_ports
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) {*}$setup_options
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 } message]} {
-    if {$round == 1 || ![string match *RSZ-0074* $message]} {
+    if {$round == 1} {
         error $message
     }
     set kept [expr {$round - 1}]
