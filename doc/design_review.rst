@@ -133,8 +133,9 @@ First review
        delay.
      - not a fault
      - Same basis as R12. The first split gives 2 ns to the partition.
-     - partition sign-off, ``make flat_timing`` (every port group passes on
-       the first budgets), the one rebudget (not yet made)
+     - partition sign-off, ``make flat_timing`` (every port group passed on
+       the first budgets), and the one rebudget, whose second set is
+       derived in the specification (``runs/rebudget/budgets.rst``)
 
 Second reading
 --------------
@@ -244,9 +245,12 @@ Open cases
 ----------
 
 Every failing case of the three tables has a bench run that passes. Three
-flow items named beside them are open. The idle power figure of R5 is 21.94%
-of the workload's against 15%, because the top's ungated registers and clock
-tree run in idle (``runs/signoff_1.rst``). The one rebudget of R13 has not
-been made yet, and the flat run passes on the first budgets. The partition's own
-sign-off is open on setup inside the partition (``in_leak[0]_reg`` to
-``u_taps.step_carry[3]_reg``), not on a boundary path.
+flow items named beside them are open. The idle power of R5 measured
+21.94% of the workload's against 15% before the top's clock gates were
+added (``runs/signoff_1.rst``); with them it is estimated at about 14.4%
+and not yet measured on a routed top (``runs/idle_gating.rst``). The one
+rebudget of R13 is made, and flat timing passes every port group on the
+second set (``runs/top_route_2.rst``). The partition's own sign-off is open
+on 12 ps of setup inside the partition (``u_history.forward_s3_reg`` to
+``u_fir.imag_low_s4[0][45]_reg``), not on a boundary path, and on three
+SRAM read pins over their load limit (``runs/eq_route_4.rst``).

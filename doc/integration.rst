@@ -3,8 +3,134 @@ Integration notes
 
 Kyoto-GDE is delivered as one hard macro, ``kgde_top``, with the four
 equalizer partitions placed inside it. The chip carries two of them, one for
-each group of four analog ports. This note lists what the rest of the chip
-must provide for the equalizer to work as specified.
+each group of four analog ports. This note gives what you need to place and
+time the macro, and what the rest of the chip must provide for the
+equalizer to work as specified.
+
+Outline and pins
+----------------
+
+=========================  ==========================  ==========================
+Item                       ``kgde_top``                ``kgde_eq`` (inside)
+=========================  ==========================  ==========================
+Die                        2956.32 x 2366.28 um        1448.16 x 907.20 um
+Aspect (width / height)    1.249                       1.596
+Signal layers              Metal1 to TopMetal1         Metal1 to Metal5
+Supply pins                VDD, VSS on TopMetal2       VDD, VSS on TopMetal1
+West edge                  ``clk``, ``rst_n``, ``rx*``  ``rx_*``
+East edge                  ``tx*``, ``pilot*``,        ``tx_*``
+                           ``fit_*``
+North edge                 ``ring_*``, ``scan_*``
+South edge                                             tap bus, pilot reference,
+                                                       estimates, configuration,
+                                                       status, reset, scan
+=========================  ==========================  ==========================
+
+Signal pins sit on Metal3 and Metal5 on the west and east edges and on
+Metal2 and Metal4 on the north and south edges, at a 2 um pitch (0.5 um on
+the top's north edge, whose run stays inside the channel between the two
+north partitions). The partitions stand in two columns with a 39.84 um
+channel between them, the north pair in R0 and the south pair mirrored
+(MX), so that every partition's south edge faces the spine. The exact pin
+positions are in the LEF of the hand-off.
+
+Supplies and IR drop
+--------------------
+
+The 3% static IR drop allowed per rail is shared between the levels: 1.5%
+in the partition below its TopMetal1 pins and 1.5% in the top's grid above
+them. Feed both supply nets over the whole TopMetal2 strap set of the macro.
+The top's TopMetal2 straps are 4 um wide every 80 um, below the width at
+which the kit's wide-line spacing rule applies.
+
+Clocks
+------
+
+``clk`` enters at the west edge and runs along the spine to a root at the
+die centre, which drives the four partition ``clk`` pins and the spine's
+registers. Each partition gates its own clock near its root, so its
+insertion delay differs from the spine's. The top's tree drives each
+partition pin early by the partition's own insertion delay, which its
+timing view gives, and clocks each estimate store 0.6 ns before the mean
+arrival at the top's registers. The timing view gives 2.07 to 2.55 ns of insertion
+at slow and 0.93 to 1.19 ns at fast. After routing, the partitions'
+registers stand 0.16 to 0.21 ns before the top's at slow and within
+0.06 ns of them at fast (``runs/top_route_2.rst``).
+
+``ring_clk`` (25 MHz) is asynchronous to ``clk``. It has a tree of its own
+at the top and does not enter the partitions. In scan shift both clocks run
+at 40 ns.
+
+Port budgets
+------------
+
+Every boundary path between the spine and a partition is one cycle from a
+flop to a flop, and budgets count from the mean clock arrival at the port
+registers. The constraints hold two budget sets for the partition, and the
+hand-off carries both. The first gives the partition 2 ns of every path and
+the top 5.27 ns. It was a uniform split made before the floorplan, so it
+was not derived per interface. The second is derived once from the first
+flat run across both levels, with the clock offset between the spine's
+tree and each partition's tree included, and leaves the top 0.5 ns of
+margin on every group:
+
+==========================  =========  =========
+Port group                  Set 1, ns  Set 2, ns
+==========================  =========  =========
+rx                          2.0        5.5
+tx                          2.0        6.1
+tap bus                     2.0        4.9
+pilot reference             2.0        5.2
+estimates                   2.0        4.0
+configuration and status    2.0        5.3
+reset (release)             2.0        2.5
+scan                        2.0        1.8
+==========================  =========  =========
+
+The figures are the partition's share. The derivation and the flat slacks
+that drove each share are in the specification. The partition is signed
+off with the second set. The macro's own top-level budgets are those of
+the specification (``rx`` inputs 3.3 ns, ``tx`` outputs 2.9 ns, pilot
+outputs 3.6 ns, ring ports 20 ns), with a ``sg13g2_buf_4`` as driver and
+10 fF as load.
+
+Resets
+------
+
+``rst_n`` resets the sample domain and ``ring_rst_n`` the ring domain. Each
+is asserted asynchronously and released through a two-stage synchronizer
+at the top, and either can be asserted alone at any time, in any order.
+Hold ``rst_n`` low for at least 4 ``clk`` cycles and 120 ns, and
+``ring_rst_n`` low for at least 160 ns. After ``rst_n`` the subsystem
+initializes its stores and reloads the configuration from the ring's shadow
+registers before it accepts samples. After ``ring_rst_n``, keep the ring
+idle until the third rising edge of ``ring_clk`` after the release.
+
+Register ring
+-------------
+
+The node is one stop on the chip's ring. A frame with ``hop`` = 0 on entry is
+taken by this node, and every frame leaves 16 ``ring_clk`` cycles after it
+arrived with ``hop`` decremented. Address the first subsystem on the ring
+with ``hop`` = 0 and the second with ``hop`` = 1. A read returns its data in
+the same frame, so a controller reads the answer from the frame as it comes
+back round the ring.
+The frame format, the registers and their reset values are in the
+interface document. The ring ports are timed at 20 ns against ``ring_clk``.
+
+Scan
+----
+
+Every flop is a scan flop, and ``scan_mode`` bypasses the reset
+synchronizers and opens every clock gate. The top has 31 chains: chains 0
+to 23 run through the partitions (chain 6p + c is chain c of ``u_eq<p>``),
+chains 24 to 29 hold the top's ``clk`` flops and chain 30 its ``ring_clk``
+flops. Chains 0 to 23 hold 284 or 285 flops (the
+partition's six chains), chains 24 to 29 hold 373 or 374, and chain 30
+holds 256, 9,326 flops in all (``make scan_shift`` on ``top_route_2``). No chain is longer than 400 flops, each chain has one
+clock, and none ends on a synchronizer's first stage.
+
+
 
 Channelizer
 -----------
@@ -46,39 +172,44 @@ neighbouring bins, and the fit's shared edges then cancel. The value must lie be
 cycle turns the phase of each point by 2 pi freq / 65536, which the fit
 takes as a delay.
 
-Register ring
--------------
+Known risks
+-----------
 
-The node is one stop on the chip's ring. A frame with ``hop`` = 0 on entry is
-taken by this node, and every frame leaves 16 ``ring_clk`` cycles after it
-arrived with ``hop`` decremented. Address the first subsystem on the ring
-with ``hop`` = 0 and the second with ``hop`` = 1. A read returns its data in
-the same frame, so a controller reads the answer from the frame as it comes
-back round the ring.
+Three risks of the specification bear on integration. Each is shown met,
+or not, by the run named.
 
-Resets and clocks
------------------
+**Budget spread.** The tap-write bus and the pilot reference fan out from
+the spine to all four partitions, and the east column sits far from the
+channelizer. Flat timing on the second budget set passes every port group
+at every placement, in both modes and at every corner. The least setup
+slack through a group at slow is +3.309 ns on the tap bus and +3.607 ns on
+the pilot reference (both at ``u_eq3``), +4.477 ns on ``rx`` (``u_eq1``)
+and +0.201 ns on the release of ``rst_n`` (``u_eq3``); the least hold slack
+at fast is +0.063 ns on ``tx`` (``u_eq0``) (``runs/top_route_2.rst``).
 
-Hold ``rst_n`` low for at least 4 ``clk`` cycles and 120 ns, and
-``ring_rst_n`` low for at least 160 ns. Either can be asserted alone at any
-time. ``clk`` and ``ring_clk`` are asynchronous to each other. In scan shift,
-``clk`` runs at 40 ns, ``scan_mode`` bypasses the reset synchronizers and
-opens every clock gate, and ``scan_en`` selects shift. Keep the ring idle
-until the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+**SRAM read path.** The read from each partition macro to its register
+has, at slow, +0.406 ns (H0), +0.301 ns (H1), +0.166 ns (T0) and +0.032 ns
+(T1) with a buffer at every read pin (``runs/eq_route_4.rst``). The
+partition's one failing endpoint (-0.012 ns) is in the FIR, not on a read
+path. Three read pins of T1 drive up to 112 fF against their 64 fF limit,
+and stay open.
 
-``clk`` enters at the west edge. The top's tree drives each partition's
-``clk`` pin early by the partition's own insertion delay, which its timing
-view gives (2.06 to 2.40 ns at slow, 0.98 to 1.17 ns at fast), and clocks
-each estimate store 0.6 ns before the mean arrival at the top's registers.
-After routing, the partitions' registers stand between 0.12 and 0.22 ns
-before the top's registers at slow and between 0.06 ns before and 0.15 ns
-after them at fast (``runs/top_route_1.rst``).
+**Clock offset.** Each partition gates its clock near its root, so its
+insertion delay differs from the spine's. The top's tree drives each
+partition pin early by that delay, and the offset that remains (0.16 to
+0.21 ns early at slow) lands on every boundary path. Its effect is inside
+the flat slacks above, and it is why the second budget set was derived
+from flat timing rather than from the partition alone.
 
 Physical hand-off
 -----------------
 
-The hand-off views are built by ``make handoff``: the GDS, the LEF abstract,
-Liberty at the slow, typical and fast corners, the netlist, the SPEF and the
-SDC of both modes. Port budgets are taken from the mean clock arrival at the
-port registers, and the drivers and loads assumed at the top's pins are a
-``sg13g2_buf_4`` and 10 fF. The supply pins are on TopMetal2.
+``make handoff`` builds both levels and packs the top GDS with its four
+partitions merged in, the partition's GDS, its LEF abstract and Liberty at
+the slow, typical and fast corners, both final netlists, SPEF at each
+corner (capacitance scaled as sign-off extracts), the top's SDC of each
+mode, and the partition's SDC of each mode in both budget sets. The
+partition's SDC sources ``/opt/signoff/sdc.tcl``, which the sign-off tool
+installs and which defines ``at_mean_arrival``. A manifest gives each
+file's size and SHA-256 and the commit. ``make handoff HANDOFF_BUILD=no``
+packs the views as they stand in ``build/``.

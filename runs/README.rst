@@ -100,3 +100,48 @@ named in the first column.
      - 0
      - see ``signoff_1.rst``
      - 373,966
+   * - ``bench_3.rst``
+     - both
+     - RTL testbench with the reset and ring-edge cases
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - ``idle_gating.rst``
+     - kgde_top
+     - RTL clock gates for idle power, synthesis and a tree trial
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+   * - ``rebudget/budgets.rst``
+     - kgde_eq
+     - second port budget set from the first flat run
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - ``eq_route_4.rst``
+     - kgde_eq
+     - GDS and routed abstract at the corner capacitance
+     - -0.012 (flow and sign-off)
+     - -0.012
+     - +0.053 (fast)
+     - 0
+     - 0 (sign-off drc)
+     - 353,400
+   * - ``top_route_2.rst``
+     - kgde_top
+     - GDS with the partitions merged, clock gates
+     - +0.097 (flow and sign-off)
+     - 0.000
+     - +0.046 (fast)
+     - 0
+     - see ``top_route_2.rst``
+     - 387,291
