@@ -89,6 +89,15 @@ limit are T1's ``B_DOUT[22]`` to ``[24]``: their restored buffers were
 legalized about 150 um away, below the macro, because the channel rows
 beside the pins were full and their cells locked.
 
+Stages re-stamped
+-----------------
+
+The ECO's settings were added to ``flow/backend.mk`` after the stages from
+the tree to detailed routing had run, and every stage reads that file. Those
+four stages were re-stamped rather than rerun, since the settings added
+(the ECO's rounds and route adjustments, and the figures target) do not
+reach them. A rebuild from a clean checkout reruns them.
+
 Results
 -------
 
