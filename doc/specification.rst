@@ -555,6 +555,10 @@ The RTL is frozen at commit 4c10554. After it, a change to ``rtl/`` needs a
 reason from a report, a review case or a failing test, written in its
 commit message and in the run record that shows it.
 
+One change followed the freeze: the top's clock gates (commit 118bb0a),
+whose reason is the idle power report of the first whole sign-off, 21.94%
+of the workload's power against 15% (``runs/idle_gating.rst``).
+
 Design for test
 ---------------
 
