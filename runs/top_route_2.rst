@@ -70,7 +70,21 @@ renamed by the gated synthesis), equivalence, gate-level simulation,
 coverage (98.7% of lines, 97.4% of branches), mutants (100%), the grid and
 IR drop (0.16%) pass.
 
-@DRC@
+The DRC run (``build/signoff_2/kgde_top_drc``) took 1,802 s on the merged
+GDS, with the partitions taken as black boxes that their own run passed,
+and found nothing; it failed only on the first pass's pending row::
+
+    FAIL  drc          3 of 4 items passed, 1802 s
+            fail pending/*: nothing fails under the pending row kgde_top:drc: remove the row
+            note: density was not checked
+
+The first pass's DRC of the top had not ended in 90 minutes, because its
+partitions' GDS was read inside the top. The extra-rule parts of that
+layout, run later at a low priority, ended with 0 errors where they
+finished. A second run of every check but DRC, into
+``build/signoff_3/kgde_top`` with the rows removed, passed 27 checks; it had
+no partition run beside it, so its LVS could not find the partition's
+report and stopped on that, which the run above does not.
 
 Own checks
 ----------
