@@ -78,10 +78,10 @@ and found nothing; it failed only on the first pass's pending row::
             fail pending/*: nothing fails under the pending row kgde_top:drc: remove the row
             note: density was not checked
 
-The first pass's DRC of the top had not ended in 90 minutes, because its
-partitions' GDS was read inside the top. The extra-rule parts of that
-layout, run later at a low priority, ended with 0 errors where they
-finished. A second run of every check but DRC, into
+The first pass's DRC of the top had not ended in 90 minutes. Why this run
+took a third of that was not established; it ran with fewer other jobs on
+the machine. The extra-rule parts of the first pass's layout, run later at
+a low priority, ended with 0 errors where they finished. A second run of every check but DRC, into
 ``build/signoff_3/kgde_top`` with the rows removed, passed 27 checks; it had
 no partition run beside it, so its LVS could not find the partition's
 report and stopped on that, which the run above does not.

@@ -22,9 +22,9 @@ The design is not signed off. Both levels are routed to GDS on the second
 port budget set, the top with the four partitions' GDS merged in. The
 partition's whole `signoff` run (`signoff_2`) is SIGNOFF OPEN with 27 checks
 passed and two open: 12 ps of setup on one endpoint and three SRAM read pins
-over their 64 fF limit. The top's run of every check but DRC (`signoff_2`) passes setup, hold,
-slew, LVS, crossings and the rest, and stays open only on `levels`, since
-the partition is open; its DRC is reported in `runs/top_route_2.rst`. Every check that fails stands in
+over their 64 fF limit. The top's sign-off (`signoff_2`, DRC in a run of its own) passes setup,
+hold, slew, DRC, LVS, crossings and the rest, and stays open only on
+`levels`, since the partition is open. Every check that fails stands in
 `signoff/pending` with its figure. The RTL was frozen at 4c10554 and changed
 once after it, for idle power (`runs/idle_gating.rst`). The figures below
 come from layouts built in stages in `build/` from the committed files of
@@ -107,8 +107,7 @@ with 0.1 ns from clock to Q (Icarus) or with their delayed wires driven
   to 112 fF against 64 fF: the ECO restored their read buffers, which
   timing repair had removed, but legalization placed them 150 um away past
   locked neighbours.
-* The top's `levels` check waits for the partition's sign-off. The top's
-  DRC runs in a sign-off run of its own; see `runs/top_route_2.rst`.
+* The top's `levels` check waits for the partition's sign-off.
 * Idle standard-cell power measured 21.94% before the top's clock gates; it
   is estimated at about 14.4% with them (`runs/idle_gating.rst`) and is
   measured by `make idle_power` on the routed top (`runs/top_route_2.rst`).
