@@ -145,3 +145,12 @@ named in the first column.
      - 0
      - see ``top_route_2.rst``
      - 387,291
+   * - ``flat_ir_2.rst``
+     - both
+     - flat IR drop at the workload activity, first pass layouts
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
