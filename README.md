@@ -61,7 +61,7 @@ sign the design off. The project writes no copy of its checks.
 
 The test command is `make ci`. `.ci/run` installs what the project's own
 scripts need and calls it on a clean checkout; a run from a clean clone of
-commit 38e27fe with an empty home folder took 12 minutes 9 seconds on 15
+commit e1fc8f2 with an empty home folder took 13 minutes 25 seconds on 15
 cores, shared with other runs, with a pass at every step.
 
 | Command | What it does |
