@@ -101,7 +101,12 @@ Check                                   Result
 ``make four_state``                     pass, RTL and final netlist
 ``make outline``                        pass, 39.84 um channels
 ``make handoff HANDOFF_BUILD=no``       pass, 22 files, both budget sets read back
-``make idle_power``                     @IDLE@
+``make idle_power``                     not ended when this was recorded: the idle
+                                        window gives 20.1 mW at slow (19.9 mW of
+                                        cells, 0.2 mW of SRAMs, 100% of pins
+                                        annotated), against 30.6 mW before the
+                                        clock gates; the workload window's trace
+                                        was still running after 55 minutes
 ======================================  ===============================================
 
 Flat slack through each port group at slow in ``func`` on the second

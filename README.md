@@ -46,7 +46,7 @@ has not been run from a clean checkout.
 | Top outline | near-square, at most 1.25:1, channels of at most 40 um | 2956.32 x 2366.28 um, 1.249:1, 39.84 um channels | `runs/top_route_2.rst` |
 | Cells | about 16,000 per partition (ceiling 32,000) | 16,756 logic cells per partition at `CORRELATORS` = 1 | `runs/eq_route_4.rst` |
 | Static IR drop | 1.5% per level, 3% flat | partition 0.22% in sign-off; top 0.16%; flat 0.86% on the first pass's layouts at the workload's activity | `runs/eq_route_4.rst`, `runs/top_route_2.rst`, `runs/flat_ir_2.rst` |
-| Idle standard-cell power | at most 15% of full load | 21.94% measured before the top's clock gating; about 14.4% estimated after it, not yet measured on a routed top | `runs/signoff_1.rst`, `runs/idle_gating.rst` |
+| Idle standard-cell power | at most 15% of full load | 21.94% measured before the top's clock gating; after it, the idle window reads 19.9 mW (30.6 before) and the ratio is estimated at about 14.4%, its workload half not yet measured | `runs/signoff_1.rst`, `runs/idle_gating.rst`, `runs/top_route_2.rst` |
 | Coverage | 90% of lines and branches | 99.1% / 98.6% partition, 98.7% / 97.4% top | `runs/eq_route_4.rst`, `runs/top_route_2.rst` |
 
 ## Tools
@@ -109,8 +109,10 @@ with 0.1 ns from clock to Q (Icarus) or with their delayed wires driven
   locked neighbours.
 * The top's `levels` check waits for the partition's sign-off.
 * Idle standard-cell power measured 21.94% before the top's clock gates; it
-  is estimated at about 14.4% with them (`runs/idle_gating.rst`) and is
-  measured by `make idle_power` on the routed top (`runs/top_route_2.rst`).
+  is estimated at about 14.4% with them (`runs/idle_gating.rst`). On the
+  routed top the idle window reads 19.9 mW of standard cells (30.6 mW
+  before); the workload window had not ended when this was recorded
+  (`runs/top_route_2.rst`).
   The flat IR check takes that run's workload activity, and was last run
   on the first pass's layouts (0.86%, `runs/flat_ir_2.rst`).
 * `make signoff` has not been run from a clean checkout. The figures come
