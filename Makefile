@@ -168,29 +168,36 @@ level_make = env $(addprefix -u ,$(ALL_LEVEL_SETTINGS)) $(MAKE) --no-print-direc
 
 # Whole sign-off: every level to GDS from a clean checkout, the sign-off
 # command on each, then the own checks; each step's verdict is kept and the
-# run goes on past a failing one, and fails at its end
+# run goes on past a failing one, and fails at its end. Once both levels
+# are streamed, three strands run side by side, since none reads what
+# another writes: the sign-off command on each level (the top's run reads
+# the partition's report), the bench's power runs and the flat IR that
+# reads their activity, and the other own checks.
 SIGNOFF_OUT := build/signoff_full
-SIGNOFF_STEPS := eq_gds top_gds eq_signoff top_signoff eq_scan top_scan eq_four_state top_four_state \
-    outline_eq outline_top flat_timing flat_ir clock_slew idle_power handoff
+SIGNOFF_STEPS := eq_gds top_gds eq_signoff top_signoff idle_power flat_ir eq_scan top_scan eq_four_state \
+    top_four_state outline_eq outline_top flat_timing clock_slew handoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/verdicts.txt; start=$$(date +%s); \
-	step() { name=$$1; shift; echo "[signoff] $$name"; \
+	step() { name=$$1; shift; echo "[signoff] $$name started at $$(date -u +%H:%M:%S)"; \
 		if "$$@" > $(SIGNOFF_OUT)/$$name.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
 		echo "$$verdict $$name $$(tail -1 $(SIGNOFF_OUT)/$$name.log | cut -c1-120)" | tee -a $(SIGNOFF_OUT)/verdicts.txt; }; \
 	step eq_gds $(call level_make,kgde_eq) gds abstract_final; \
 	step top_gds $(call level_make,kgde_top) gds; \
-	step eq_signoff signoff run signoff/kgde_eq.toml --out $(SIGNOFF_OUT)/kgde_eq; \
-	step top_signoff signoff run signoff/kgde_top.toml --out $(SIGNOFF_OUT)/kgde_top; \
-	step eq_scan $(call level_make,kgde_eq) scan_shift; \
-	step top_scan $(call level_make,kgde_top) scan_shift; \
-	step eq_four_state $(call level_make,kgde_eq) four_state; \
-	step top_four_state $(call level_make,kgde_top) four_state; \
-	step outline_eq $(call level_make,kgde_eq) outline; \
-	step outline_top $(call level_make,kgde_top) outline; \
-	step flat_timing $(call level_make,kgde_top) flat_timing; \
-	step flat_ir $(call level_make,kgde_top) flat_ir; \
-	step clock_slew $(call level_make,kgde_top) clock_slew; \
-	step idle_power $(call level_make,kgde_top) idle_power; \
+	{ step eq_signoff signoff run signoff/kgde_eq.toml --out $(SIGNOFF_OUT)/kgde_eq; \
+	  step top_signoff signoff run signoff/kgde_top.toml --out $(SIGNOFF_OUT)/kgde_top; } & \
+	{ step idle_power $(call level_make,kgde_top) idle_power; \
+	  step flat_ir $(call level_make,kgde_top) flat_ir; } & \
+	{ step eq_scan $(call level_make,kgde_eq) scan_shift; \
+	  step top_scan $(call level_make,kgde_top) scan_shift; \
+	  step eq_four_state $(call level_make,kgde_eq) four_state; \
+	  step top_four_state $(call level_make,kgde_top) four_state; \
+	  step outline_eq $(call level_make,kgde_eq) outline; \
+	  step outline_top $(call level_make,kgde_top) outline; \
+	  step flat_timing $(call level_make,kgde_top) flat_timing; \
+	  step clock_slew $(call level_make,kgde_top) clock_slew; } & \
+	wait; \
 	step handoff $(MAKE) --no-print-directory handoff HANDOFF_BUILD=no; \
+	for name in $(SIGNOFF_STEPS); do grep -q " $$name " $(SIGNOFF_OUT)/verdicts.txt \
+		|| echo "FAIL $$name gave no verdict" | tee -a $(SIGNOFF_OUT)/verdicts.txt; done; \
 	echo "[signoff] done in $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_OUT)/verdicts.txt; \
 	! grep -q '^FAIL' $(SIGNOFF_OUT)/verdicts.txt

@@ -65,12 +65,20 @@ $(foreach s,$(BACKEND_STAGES),$(eval $(call stage,$(s))))
 # ECO: rounds of repair and routing on the routed database, each in a
 # session of its own from the one before, until nothing fails or the last;
 # the round that ends copies its database to eco.odb
-export ECO_ROUNDS := 3
+export ECO_ROUNDS := 4
+# Rows that a channel's blockage gives up beside restored SRAM read pins;
+# a path still missing setup gets a buffer on its slowest input over this
+# slew, where hold through it keeps this much over margin
+export ECO_READ_ROWS := 2
+export ECO_SLOW_INPUT_SLEW := 0.3
+export ECO_SLOW_INPUT_HOLD := 0.1
+export ECO_SLOW_INPUT_PATHS := 50
+export ECO_SLOW_INPUT_BUFFER := sg13g2_buf_4
 $(OUT)/eco.sum: $(INPUT_eco) flow/scripts/eco.tcl $(STAGE_FILES) FORCE | $(OUT)/logs
 	@$(STAMP) $@ "$(SETTINGS)" $(filter-out FORCE,$^)
 
 $(OUT)/eco.odb: $(OUT)/eco.sum
-	@rm -f $(OUT)/eco.odb $(OUT)/eco_*.odb
+	@rm -f $(OUT)/eco.odb $(OUT)/eco_*.odb $(OUT)/eco_*.score
 	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	    echo "[$(LEVEL)] eco round $$round"; start=$$(date +%s); \
 	    ECO_ROUND=$$round $(OPENROAD) flow/scripts/eco.tcl > $(OUT)/logs/eco_$$round.log 2>&1 || \

@@ -3,6 +3,41 @@ source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
 set ::clock_tree_built 1
 set round $::env(ECO_ROUND)
+
+# Keep the best of rounds 1 to last as eco.odb and its extraction: the
+# fewest failing classes (setup, hold, electrical), then the fewest
+# electrical misses, then the least negative slack; a later round is not
+# always better (eq_route_4: -0.001 ns in round 2, -0.012 ns in round 3)
+proc keep_best_round {last} {
+    global out
+    set best ""
+    for {set r 1} {$r <= $last} {incr r} {
+        if {![file exists $out/eco_$r.score]} continue
+        set file [open $out/eco_$r.score]
+        lassign [read $file] setup hold misses
+        close $file
+        set classes [expr {($setup < 0) + ($hold < 0) + ($misses > 0)}]
+        set key [list $classes $misses [expr {-min($setup, 0.0) - min($hold, 0.0)}]]
+        puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, electrical misses %d" $r $setup $hold $misses]
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])
+            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] == [lindex $best_key 1]
+                && [lindex $key 2] < [lindex $best_key 2])} {
+            set best $r
+            set best_key $key
+        }
+    }
+    if {$best eq ""} {
+        error "no ECO round left a score"
+    }
+    foreach suffix {odb spef figures} {
+        file copy -force $out/eco_$best.$suffix $out/eco.$suffix
+    }
+    foreach corner [dict keys $::env(RC_CAP_SCALE)] {
+        file copy -force [corner_spef $out/eco_$best.spef $corner] [corner_spef $out/eco.spef $corner]
+    }
+    puts "ECO ends after round $last, keeping round $best"
+}
 set previous [expr {$round == 1 ? "detail_route" : "eco_[expr {$round - 1}]"}]
 open_stage $previous
 set_dont_use $::env(DONT_USE)
@@ -16,10 +51,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Note each cell's master and place before the repair
+# Note each cell's master, place and pin connections before the repair:
+# a pin swap changes only the connections, and its nets need new wires
+proc cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] [cell_state $inst]
 }
 
 # Route globally afresh: the stored routes miss the antenna diodes' pins,
@@ -118,6 +162,7 @@ puts "clock split buffers $split_buffers"
 # register across the channel broke the macro's 64 fF limit
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set read_buffers 0
+set read_pins {}
 if {[info exists ::env(SRAM_READ_BUFFER)]} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $::env(MACRO_MASTERS)} continue
@@ -131,7 +176,8 @@ if {[info exists ::env(SRAM_READ_BUFFER)]} {
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             insert_buffer -buffer_cell $::env(SRAM_READ_BUFFER) -net [$net getName] -location [list $x $y] \
-                -buffer_name sram_read_eco${round}_$read_buffers -net_name sram_read_eco${round}_net_$read_buffers
+                -buffer_name sram_read_eco${round}_${read_buffers}_ -net_name sram_read_eco${round}_net_$read_buffers
+            lappend read_pins [list sram_read_eco${round}_${read_buffers}_ [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
             incr read_buffers
         }
     }
@@ -157,17 +203,62 @@ if {[catch {
     if {$round == 1} {
         error $message
     }
-    set kept [expr {$round - 1}]
-    foreach suffix {odb spef figures} {
-        file copy -force $out/eco_$kept.$suffix $out/eco.$suffix
-    }
-    foreach corner [dict keys $::env(RC_CAP_SCALE)] {
-        file copy -force [corner_spef $out/eco_$kept.spef $corner] [corner_spef $out/eco.spef $corner]
-    }
     puts "ECO round $round: repair stopped ($message)"
-    puts "ECO ends after round $kept"
+    keep_best_round [expr {$round - 1}]
     exit 0
 }
+
+# Buffer the slowest input on each path that still misses setup, beside
+# its driver: later rounds may not buffer in repair_timing, and a long
+# last wire from a weak gate cost a path 0.59 ns of delay and 0.51 ns of
+# setup time at the register (eq_route_4). Only where hold through the
+# pin can pay for the faster path.
+# Read every path before the next search: a path found before another
+# search is stale after it.
+set candidates {}
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count $::env(ECO_SLOW_INPUT_PATHS) -endpoint_path_count 1] {
+    set worst ""
+    set worst_slew $::env(ECO_SLOW_INPUT_SLEW)
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst_slew} {
+            set worst $pin
+            set worst_slew $slew
+        }
+    }
+    if {$worst ne ""} {
+        dict set candidates [get_full_name $worst] [list $worst $worst_slew]
+    }
+}
+set slow_inputs {}
+dict for {name candidate} $candidates {
+    lassign $candidate worst worst_slew
+    set hold [lindex [find_timing_paths -through $worst -path_delay min -scenes fast] 0]
+    if {$hold ne "" && [get_property $hold slack] < $::env(HOLD_MARGIN) + $::env(ECO_SLOW_INPUT_HOLD)} {
+        puts "slow input [get_full_name $worst] ([format %.3f $worst_slew] ns) left: hold [format %.3f [get_property $hold slack]] ns"
+        continue
+    }
+    dict set slow_inputs [get_full_name $worst] $worst
+}
+set slow_buffers 0
+dict for {name pin} $slow_inputs {
+    set output [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$output eq "NULL" || [[[$output getInst] getMaster] isBlock]} {
+        puts "slow input $name left: no cell drives it"
+        continue
+    }
+    set driver [$output getInst]
+    set box [$driver getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    puts "slow input $name ([format %.3f [get_property $pin slew_max]] ns) buffered beside [$driver getName]"
+    insert_buffer -buffer_cell $::env(ECO_SLOW_INPUT_BUFFER) -load_pins $pin -location $location \
+        -buffer_name slow_input_eco${round}_$slow_buffers -net_name slow_input_eco${round}_net_$slow_buffers
+    incr slow_buffers
+}
+puts "slow input buffers $slow_buffers"
 
 # Put a delay cell before each endpoint that hold repair leaves (RSZ-0064),
 # where its setup slack can pay for it. Find them all first: a path
@@ -193,6 +284,36 @@ foreach pin $chosen {
 }
 puts "hold delay cells $delays"
 
+# Open rows for the restored read buffers: the channel's rows beside the
+# read pins are full, and three buffers were legalized 150 um away, so
+# that their pins broke the 64 fF limit (eq_route_4). Where a restored
+# read pin faces a channel's blockage, the blockage gives up
+# ECO_READ_ROWS rows on that side.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {round(30 * $dbu)}]
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getInstance] ne "NULL"} continue
+    set box [$blockage getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    set below 0
+    set above 0
+    foreach read $read_pins {
+        lassign $read buffer x y
+        if {$x < $x1 || $x > $x2} continue
+        if {$y <= $y1 && $y1 - $y < $reach} { set below 1 }
+        if {$y >= $y2 && $y - $y2 < $reach} { set above 1 }
+    }
+    if {!$below && !$above} continue
+    set y1_new [expr {$y1 + $below * $::env(ECO_READ_ROWS) * $row_height}]
+    set y2_new [expr {$y2 - $above * $::env(ECO_READ_ROWS) * $row_height}]
+    odb::dbBlockage_destroy $blockage
+    if {$y2_new > $y1_new} {
+        odb::dbBlockage_create $block $x1 $y1_new $x2 $y2_new
+    }
+    puts [format "channel blockage y %.2f-%.2f um now %.2f-%.2f um, for read buffers" \
+        [expr {double($y1) / $dbu}] [expr {double($y2) / $dbu}] [expr {double($y1_new) / $dbu}] [expr {double($y2_new) / $dbu}]]
+}
+
 # Legalize with every unchanged cell locked, so that only new and resized
 # cells move and the wires of their neighbours stay
 set locked {}
@@ -210,14 +331,51 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Drop the wires of every net on a new, resized or moved cell
+# Say how far each read buffer of this round stands from its pin; the
+# tool appends a count to each name given
+set read_insts {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(sram_read_eco[0-9]+_[0-9]+_)[0-9]+$} [$inst getName] -> prefix]} {
+        dict set read_insts $prefix $inst
+    }
+}
+set farthest 0.0
+foreach read $read_pins {
+    lassign $read buffer x y
+    if {![dict exists $read_insts $buffer]} {
+        error "restored read buffer $buffer not found"
+    }
+    set box [[dict get $read_insts $buffer] getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}]
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "read buffers restored %d, farthest %.1f um from its pin" [llength $read_pins] $farthest]
+
+# Drop the wires of every net on a new, resized or moved cell, and of
+# each net whose pins changed: a pin swap or a new buffer changes only
+# connections
 set touched {}
 foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set now [cell_state $inst]
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    set whole 1
+    if {[dict exists $before $name]} {
+        set was [dict get $before $name]
+        if {$was eq $now} continue
+        set whole [expr {[lrange $was 0 2] ne [lrange $now 0 2]}]
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {!$whole} {
+            set old_net [dict get [lindex $was 3] $pin]
+            set new_net [expr {$net eq "NULL" ? "" : [$net getName]}]
+            if {$old_net eq $new_net} continue
+            set old [$block findNet $old_net]
+            if {$old_net ne "" && $old ne "NULL" && [$old getSigType] ni {POWER GROUND}} {
+                dict set touched $old_net $old
+            }
+        }
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] $net
         }
@@ -274,13 +432,9 @@ set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 set misses [regexp -all {VIOLATED} $electrical]
 puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, electrical misses %d" $round $setup $hold $misses]
+set score [open $out/eco_$round.score w]
+puts $score [list $setup $hold $misses]
+close $score
 if {($setup >= 0 && $hold >= 0 && $misses == 0) || $round == $::env(ECO_ROUNDS)} {
-    foreach suffix {odb spef} {
-        file copy -force $out/eco_$round.$suffix $out/eco.$suffix
-    }
-    foreach corner [dict keys $::env(RC_CAP_SCALE)] {
-        file copy -force [corner_spef $out/eco_$round.spef $corner] [corner_spef $out/eco.spef $corner]
-    }
-    file copy -force $out/eco_$round.figures $out/eco.figures
-    puts "ECO ends after round $round"
+    keep_best_round $round
 }
