@@ -101,12 +101,12 @@ Check                                   Result
 ``make four_state``                     pass, RTL and final netlist
 ``make outline``                        pass, 39.84 um channels
 ``make handoff HANDOFF_BUILD=no``       pass, 22 files, both budget sets read back
-``make idle_power``                     not ended when this was recorded: the idle
-                                        window gives 20.1 mW at slow (19.9 mW of
-                                        cells, 0.2 mW of SRAMs, 100% of pins
-                                        annotated), against 30.6 mW before the
-                                        clock gates; the workload window's trace
-                                        was still running after 55 minutes
+``make idle_power``                     pass, 14.45% (limit 15%): idle cells 19.9 mW,
+                                        workload cells 137.9 mW, at slow, 100% of
+                                        pins annotated in both windows; finished
+                                        in a later session (below)
+``make flat_ir``                        pass, 0.85% VDD and 0.81% VSS (limit 3%);
+                                        finished in a later session (below)
 ======================================  ===============================================
 
 Flat slack through each port group at slow in ``func`` on the second
@@ -116,5 +116,28 @@ status +3.766, reset +0.201 and scan +0.581 ns. The least hold slack at fast
 is +0.063 ns on ``tx`` of ``u_eq0``. The full table is in
 ``build/checks/flat/flat_timing.rpt``.
 
-``make flat_ir`` was not run on these layouts: it reads the workload
-activity that ``make idle_power`` writes.
+Idle power and flat IR
+----------------------
+
+The workload window's trace did not end before the session stopped. In the
+next session ``make LEVEL=kgde_top idle_power`` was run again on the same
+layouts and simulation build. The empty trace that the stop had left was
+removed first. The workload's end trace took 3,314 s::
+
+    run         internal W  switching W    leakage W      cells W      SRAMs W  annotated
+    idle        1.3672e-02   6.1268e-03   1.2419e-04   1.9923e-02   1.9498e-04     100.0%
+    workload    9.4026e-02   4.3754e-02   1.2166e-04   1.3790e-01   8.0129e-02     100.0%
+    idle over workload: 14.45% (limit 15%)
+    PASS
+
+``make LEVEL=kgde_top flat_ir`` then read that workload activity. The
+partitions drew 49.3 to 49.5 mW and the top's own cells 18.3 mW::
+
+    VDD   top          9.18      0.00     9.18    0.85  FILLER_257_3390 (1637.52, 982.80)
+    VDD   u_eq2        3.20      4.66     7.86    0.73  u_eq2/FILLER_107_2939 (1431.12, 502.74)
+    VSS   top          8.70      0.00     8.70    0.81  FILLER_250_6113 (2945.28, 956.34)
+    VSS   u_eq3        2.79      4.17     6.96    0.64  u_eq3/wire4869 (2580.92, 332.94)
+    pass  flat IR drop
+
+The worst flat drop is in the top's own grid, 0.85% of 1.08 V on VDD,
+against 3%.
