@@ -104,6 +104,13 @@ Cell area (um2)                            353,400         353,471
 DRC (s)                                    clean           clean, 878
 =========================================  ==============  ==============
 
+The worst read path from each macro to its register at slow, timed on
+this layout with its slow extraction (``make LEVEL=kgde_eq script
+SCRIPT=scripts/sram_read_slack.tcl CORNERS=slow``)::
+
+    H0 +0.410 ns, H1 +0.305 ns, T0 +0.227 ns, T1 +0.101 ns
+    (eq_route_4: +0.406, +0.301, +0.166, +0.032 ns)
+
 The partition's six mutant survivors are those of ``runs/bench_2.rst``,
 where each is explained; the mutant check passes (90% and 85%).
 
