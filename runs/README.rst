@@ -154,3 +154,12 @@ named in the first column.
      - none
      - none
      - none
+   * - ``eq_route_5.rst``
+     - kgde_eq
+     - ECO again from ``eq_route_4``'s routed database: best round, rows at the read pins
+     - +0.051 (flow and sign-off)
+     - 0.000
+     - +0.057 (fast)
+     - 0
+     - 0 (sign-off drc)
+     - 353,471
