@@ -80,3 +80,11 @@ export MACRO_CLOCK_OFFSET := -0.6
 # run to the fit engine broke unbuffered
 export MAX_UTILIZATION := 95
 export SRAM_READ_BUFFER := sg13g2_buf_4
+# The ECO repairs slew and load 20% inside their limits: ports and SRAM
+# pins that repair had met by the estimates came out up to 7% over once
+# routed (top_route_3)
+export ECO_SLEW_MARGIN := 20
+export ECO_CAP_MARGIN := 20
+# and buffers the wire to each output port over 0.6 ns at its midpoint
+export ECO_PORT_SLEW := 0.6
+export ECO_PORT_BUFFER := sg13g2_buf_8

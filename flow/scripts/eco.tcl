@@ -195,8 +195,24 @@ puts "SRAM read buffers restored $read_buffers"
 # nets that their fresh route did not reach (RSZ-0074, GRT-0703). A round
 # that still stops ends the rounds with the one before.
 set setup_options [expr {$round == 1 ? {} : {-skip_buffering -skip_buffer_removal -skip_gate_cloning}}]
+# A level may repair slew and load with a margin (ECO_SLEW_MARGIN and
+# ECO_CAP_MARGIN, in percent): new nets are timed from estimates, and at
+# the top a few pins that repair had met came out up to 7% over their
+# limit once routed (top_route_3)
+set design_margins {}
+foreach {name option} {ECO_SLEW_MARGIN -slew_margin ECO_CAP_MARGIN -cap_margin} {
+    if {[info exists ::env($name)]} {
+        lappend design_margins $option $::env($name)
+    }
+}
 if {[catch {
-    repair_design_with_test_ports
+    foreach port $::env(CASE_PORTS) {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design {*}$design_margins
+    foreach port $::env(CASE_PORTS) {
+        set_case_analysis $::scan_value [get_ports $port]
+    }
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) {*}$setup_options
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 } message]} {
@@ -207,6 +223,36 @@ if {[catch {
     keep_best_round [expr {$round - 1}]
     exit 0
 }
+
+# Halve the wire to each output port whose slew stands within the margin
+# of its limit (ECO_PORT_SLEW, ns), with a buffer at the midpoint between
+# the port and its driver: at the top, scan outputs stood 1.46 mm from the
+# buffers that drive them, and repair left their ports at 0.76 ns against
+# 0.75 ns in every round (top_route_3, release_1)
+set port_buffers 0
+if {[info exists ::env(ECO_PORT_SLEW)]} {
+    set slow_ports {}
+    foreach port [all_outputs] {
+        if {[get_property $port slew_max] > $::env(ECO_PORT_SLEW)} {
+            lappend slow_ports $port
+        }
+    }
+    foreach port $slow_ports {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} continue
+        set port_box [$bterm getBBox]
+        set driver_box [[$output getInst] getBBox]
+        set x [expr {(([$port_box xMin] + [$port_box xMax]) / 2.0 + ([$driver_box xMin] + [$driver_box xMax]) / 2.0) / 2.0 / $dbu}]
+        set y [expr {(([$port_box yMin] + [$port_box yMax]) / 2.0 + ([$driver_box yMin] + [$driver_box yMax]) / 2.0) / 2.0 / $dbu}]
+        puts [format "port %s (%.3f ns) buffered at %.1f %.1f um" [get_full_name $port] [get_property $port slew_max] $x $y]
+        insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [$net getName] -location [list $x $y] \
+            -buffer_name port_buffer_eco${round}_${port_buffers}_ -net_name port_net_eco${round}_$port_buffers
+        incr port_buffers
+    }
+}
+puts "port buffers $port_buffers"
 
 # Buffer the slowest input on each path that still misses setup, beside
 # its driver: later rounds may not buffer in repair_timing, and a long
