@@ -19,6 +19,30 @@ def fail(message):
 nets = 0
 toggles = 0
 duration = None
+
+# An instance with no nets, such as the unnamed primitive inside a cell's
+# model that the simulator may trace ("$unnamedudp2"), is left out: it is no
+# object of the netlist, and read_saif stops on its empty block.
+instance_line = re.compile(r"^\s*\(INSTANCE \S+\s*$")
+empty_instances = 0
+held = None
+
+
+def emit(out, line):
+    global held, empty_instances
+    if held is not None:
+        if line.strip() == ")":
+            held = None
+            empty_instances += 1
+            return
+        out.write(held)
+        held = None
+    if instance_line.match(line):
+        held = line
+        return
+    out.write(line)
+
+
 with open(start_path) as start, open(end_path) as end, open(out_path, "w") as out:
     for number, (before, after) in enumerate(zip(start, end), 1):
         match_after = net_line.match(after)
@@ -36,7 +60,7 @@ with open(start_path) as start, open(end_path) as end, open(out_path, "w") as ou
                 fields.append(f"({name} {delta})")
                 if name == "TC":
                     toggles += delta
-            out.write(f"{match_after[1]}({match_after[2]} {' '.join(fields)})\n")
+            emit(out, f"{match_after[1]}({match_after[2]} {' '.join(fields)})\n")
             nets += 1
             continue
         match_after = duration_line.match(after)
@@ -47,14 +71,16 @@ with open(start_path) as start, open(end_path) as end, open(out_path, "w") as ou
             duration = int(match_after[1]) - int(match_before[1])
             if duration <= 0:
                 fail(f"the window is {duration} long: {end_path} does not end after {start_path}")
-            out.write(f"(DURATION {duration})\n")
+            emit(out, f"(DURATION {duration})\n")
             continue
         if before != after:
             fail(f"line {number}: the traces differ ({before.strip()} / {after.strip()})")
-        out.write(after)
+        emit(out, after)
+    if held is not None:
+        out.write(held)
     if start.readline() or end.readline():
         fail("the traces differ in length")
 
 if duration is None or nets == 0:
     fail("no duration or no nets: not a SAIF trace")
-print(f"saif_window: {nets} nets, window {duration} time units, {toggles} toggles")
+print(f"saif_window: {nets} nets, window {duration} time units, {toggles} toggles, {empty_instances} empty instances left out")
