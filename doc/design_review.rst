@@ -244,13 +244,14 @@ differences between the ring node and this specification.
 Open cases
 ----------
 
-Every failing case of the three tables has a bench run that passes. Three
-flow items named beside them are open. The idle power of R5 measured
-21.94% of the workload's against 15% before the top's clock gates were
-added (``runs/signoff_1.rst``); with them it is estimated at about 14.4%
-and not yet measured on a routed top (``runs/idle_gating.rst``). The one
-rebudget of R13 is made, and flat timing passes every port group on the
-second set (``runs/top_route_2.rst``). The partition's own sign-off is open
-on 12 ps of setup inside the partition (``u_history.forward_s3_reg`` to
-``u_fir.imag_low_s4[0][45]_reg``), not on a boundary path, and on three
-SRAM read pins over their load limit (``runs/eq_route_4.rst``).
+Every failing case of the three tables has a bench run that passes. The
+flow items named beside them stand as follows. The idle power of R5
+measured 21.94% of the workload's against 15% before the top's clock gates
+were added (``runs/signoff_1.rst``). With the gates it measured 14.45% on
+``top_route_2`` (``runs/top_route_2.rst``); for the release run see
+``runs/release_1.rst``. The one rebudget of R13 is made, and flat timing
+passes every port group on the second set in the release run
+(``runs/release_1.rst``). The partition's own sign-off passes in the
+release run. The top's failed there on two scan output ports at 0.761 ns
+of slew against 0.75 ns, which the top's ECO now repairs
+(``runs/top_route_4.rst``).

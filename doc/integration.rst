@@ -54,8 +54,10 @@ partition pin early by the partition's own insertion delay, which its
 timing view gives, and clocks each estimate store 0.6 ns before the mean
 arrival at the top's registers. The timing view gives 2.07 to 2.55 ns of insertion
 at slow and 0.93 to 1.19 ns at fast. After routing, the partitions'
-registers stand 0.16 to 0.21 ns before the top's at slow and within
-0.06 ns of them at fast (``runs/top_route_2.rst``).
+registers stand 0.17 to 0.31 ns before the top's at slow and 0.05 to
+0.10 ns before them at fast. These figures come from flat timing in the
+release run, ``runs/release_1.rst``, and ``runs/top_route_4.rst`` reads
+the same within 5 ps.
 
 ``ring_clk`` (25 MHz) is asynchronous to ``clk``. It has a tree of its own
 at the top and does not enter the partitions. In scan shift both clocks run
@@ -127,7 +129,7 @@ to 23 run through the partitions (chain 6p + c is chain c of ``u_eq<p>``),
 chains 24 to 29 hold the top's ``clk`` flops and chain 30 its ``ring_clk``
 flops. Chains 0 to 23 hold 284 or 285 flops (the
 partition's six chains), chains 24 to 29 hold 373 or 374, and chain 30
-holds 256, 9,326 flops in all (``make scan_shift`` on ``top_route_2``). No chain is longer than 400 flops, each chain has one
+holds 256, 9,326 flops in all (``make scan_shift`` in ``runs/release_1.rst``). No chain is longer than 400 flops, each chain has one
 clock, and none ends on a synchronizer's first stage.
 
 
@@ -182,22 +184,24 @@ or not, by the run named.
 the spine to all four partitions, and the east column sits far from the
 channelizer. Flat timing on the second budget set passes every port group
 at every placement, in both modes and at every corner. The least setup
-slack through a group at slow is +3.309 ns on the tap bus and +3.607 ns on
-the pilot reference (both at ``u_eq3``), +4.477 ns on ``rx`` (``u_eq1``)
-and +0.201 ns on the release of ``rst_n`` (``u_eq3``); the least hold slack
-at fast is +0.063 ns on ``tx`` (``u_eq0``) (``runs/top_route_2.rst``).
+slack through a group at slow is +3.342 ns on the tap bus and +3.656 ns on
+the pilot reference (both at ``u_eq3``), +4.471 ns on ``rx`` (``u_eq1``)
+and +0.114 ns on the release of ``rst_n`` (``u_eq3``). The least hold slack
+at fast is +0.082 ns on ``tx`` (``u_eq0``). These come from the release
+run, ``runs/release_1.rst``. On the fixed top of ``runs/top_route_4.rst``,
+the reset's least slack is +0.404 ns and the estimates' +2.221 ns. Every
+other group is within 0.02 ns of these figures.
 
 **SRAM read path.** The read from each partition macro to its register
-has, at slow, +0.406 ns (H0), +0.301 ns (H1), +0.166 ns (T0) and +0.032 ns
-(T1) with a buffer at every read pin (``runs/eq_route_4.rst``). The
-partition's one failing endpoint (-0.012 ns) is in the FIR, not on a read
-path. Three read pins of T1 drive up to 112 fF against their 64 fF limit,
-and stay open.
+has, at slow, +0.410 ns (H0), +0.305 ns (H1), +0.227 ns (T0) and +0.101 ns
+(T1), with a buffer within 21 um of every read pin; the worst read pin
+drives 44.7 fF against its 64 fF limit (``runs/eq_route_5.rst``, whose
+partition the release run rebuilt byte for byte, ``runs/release_1.rst``).
 
 **Clock offset.** Each partition gates its clock near its root, so its
 insertion delay differs from the spine's. The top's tree drives each
-partition pin early by that delay, and the offset that remains (0.16 to
-0.21 ns early at slow) lands on every boundary path. Its effect is inside
+partition pin early by that delay, and the offset that remains (0.17 to
+0.31 ns early at slow, ``runs/release_1.rst``) lands on every boundary path. Its effect is inside
 the flat slacks above, and it is why the second budget set was derived
 from flat timing rather than from the partition alone.
 

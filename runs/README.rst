@@ -163,3 +163,21 @@ named in the first column.
      - 0
      - 0 (sign-off drc)
      - 353,471
+   * - ``release_1.rst``
+     - both
+     - ``make signoff`` from a clean checkout of c4b6df3
+     - partition +0.051, top +0.105 (sign-off)
+     - 0.000
+     - partition +0.057, top +0.044 (fast)
+     - 0
+     - 0 (sign-off drc, both levels)
+     - 353,471 and 387,282
+   * - ``top_route_4.rst``
+     - kgde_top
+     - ECO with slew margins and port buffers on the release run's top
+     - +0.146 (flow and sign-off)
+     - 0.000
+     - +0.049 (fast)
+     - 0
+     - see ``top_route_4.rst``
+     - 388,463

@@ -18,36 +18,48 @@ and the review of the plan in `doc/design_review.rst`.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS on the second
-port budget set, the top with the four partitions' GDS merged in. The
-partition's whole `signoff` run (`signoff_2`) is SIGNOFF OPEN with 27 checks
-passed and two open: 12 ps of setup on one endpoint and three SRAM read pins
-over their 64 fF limit. The top's sign-off (`signoff_2`, DRC in a run of its own) passes setup,
-hold, slew, DRC, LVS, crossings and the rest, and stays open only on
-`levels`, since the partition is open. Every check that fails stands in
-`signoff/pending` with its figure. The RTL was frozen at 4c10554 and changed
-once after it, for idle power (`runs/idle_gating.rst`). The figures below
-come from layouts built in stages in `build/` from the committed files of
-commit 3c81c9f (`runs/eq_route_4.rst`, `runs/top_route_2.rst`); `make signoff`
-has not been run from a clean checkout.
+The design is not yet signed off from a clean checkout. One `make signoff`
+run from a clean checkout of commit c4b6df3 (`runs/release_1.rst`) gave
+SIGNOFF PASS on the partition `kgde_eq`. On the top `kgde_top` it gave
+SIGNOFF FAIL, on two counts:
+
+* two scan output ports, `scan_out[3]` and `scan_out[0]`, reach 0.761 ns of
+  slew at slow against 0.75 ns;
+* `runs/signoff.csv` had no recorded row for the top.
+
+Every other check of the top passed, DRC and LVS among them.
+
+Commit c4e8902 fixes the port slew in the top's ECO. It repairs slew and
+load with a 20% margin, and buffers the long wires to slow output ports at
+their midpoint. That ECO was run on the release run's routed top
+(`runs/top_route_4.rst`), whose own checks pass; its `signoff run --record` had not ended
+when this was written. A clean `make signoff`
+of the fixed commit has not been run, so the release is not marked.
+
+The RTL was frozen at 4c10554 and changed once after it, for idle power
+(`runs/idle_gating.rst`). Every figure below names the run that gave it.
+`release_1` is the clean run of c4b6df3. `eq_route_5` built the same
+partition byte for byte. `top_route_4` is the fixed top, built in stages
+from the release run's database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, partition | 7.27 ns at slow, 1.08 V, 125 C, 5% OCV, 220 ps setup uncertainty | sign-off setup -0.012 ns on 1 of 3,598 endpoints; the flow reads the same | `runs/eq_route_4.rst` |
-| Sample clock, top | the same | sign-off setup +0.097 ns; the flow reads the same | `runs/top_route_2.rst` |
-| Hold at fast | met, 50 ps uncertainty | partition +0.053 ns; top +0.046 ns | `runs/eq_route_4.rst`, `runs/top_route_2.rst` |
-| Flat timing, every mode and corner | closes with the second budget set | every port group passes at every placement in both modes and at every corner (least +0.201 ns setup, +0.063 ns hold); the partition's own endpoint misses by 0.012 ns at slow in each placement | `runs/top_route_2.rst` |
+| Sample clock, partition | 7.27 ns at slow, 1.08 V, 125 C, 5% OCV, 220 ps setup uncertainty | sign-off setup +0.051 ns; the flow reads the same | `runs/release_1.rst`, `runs/eq_route_5.rst` |
+| Sample clock, top | the same | sign-off setup +0.105 ns (release run), +0.146 ns (fixed ECO) | `runs/release_1.rst`, `runs/top_route_4.rst` |
+| Hold at fast | met, 50 ps uncertainty | partition +0.057 ns; top +0.044 ns (release run), +0.049 ns (fixed ECO) | `runs/release_1.rst`, `runs/top_route_4.rst` |
+| Slew, capacitance, fanout | within the SDC and Liberty limits | partition met, worst read pin 44.7 fF of 64; top: 2 ports at 0.761 ns of 0.75 (release run), met with the fixed ECO | `runs/release_1.rst`, `runs/top_route_4.rst` |
+| Flat timing, every mode and corner | closes with the second budget set | passes at every mode and corner; least port-group setup +0.114 ns (reset, `u_eq3`), least hold +0.082 ns (tx, `u_eq0`) | `runs/release_1.rst` |
 | Port budgets | rebudgeted once from the first flat run | second set derived per port group (1.8 to 6.1 ns partition share), first set kept beside it | `runs/rebudget/budgets.rst` |
 | Output samples per cycle, lowest port | 1.0 | 1.0 | `runs/bench_3.rst` |
 | Latency, top input to top output | at most 10 cycles | 8 cycles, spread 0 | `runs/bench_3.rst` |
 | Fit spacing while work is queued | at most 64 cycles | 64 cycles | `runs/bench_3.rst` |
 | Fits waited by a queued bin | at most 4 | 2 | `runs/bench_3.rst` |
-| Partition outline | 1.6:1 at 52% | 1448.16 x 907.20 um, 1.596:1 | `runs/eq_route_4.rst` |
-| Top outline | near-square, at most 1.25:1, channels of at most 40 um | 2956.32 x 2366.28 um, 1.249:1, 39.84 um channels | `runs/top_route_2.rst` |
+| Partition outline | 1.6:1 at 52% | 1448.16 x 907.20 um, 1.596:1 | `runs/release_1.rst` |
+| Top outline | near-square, at most 1.25:1, channels of at most 40 um | 2956.32 x 2366.28 um, 1.249:1, 39.84 um channels | `runs/release_1.rst` |
 | Cells | about 16,000 per partition (ceiling 32,000) | 16,756 logic cells per partition at `CORRELATORS` = 1 | `runs/eq_route_4.rst` |
-| Static IR drop | 1.5% per level, 3% flat | partition 0.22% in sign-off; top 0.16%; flat 0.86% on the first pass's layouts at the workload's activity | `runs/eq_route_4.rst`, `runs/top_route_2.rst`, `runs/flat_ir_2.rst` |
-| Idle standard-cell power | at most 15% of full load | 21.94% measured before the top's clock gating; after it, the idle window reads 19.9 mW (30.6 before) and the ratio is estimated at about 14.4%, its workload half not yet measured | `runs/signoff_1.rst`, `runs/idle_gating.rst`, `runs/top_route_2.rst` |
-| Coverage | 90% of lines and branches | 99.1% / 98.6% partition, 98.7% / 97.4% top | `runs/eq_route_4.rst`, `runs/top_route_2.rst` |
+| Static IR drop | 1.5% per level, 3% flat | partition 0.22%, top 0.16% in sign-off; flat 0.91% at the workload's activity (rerun of the step, see the run) | `runs/release_1.rst` |
+| Idle standard-cell power | at most 15% of full load | 14.44% (19.9 mW idle, 137.9 mW workload, at slow; rerun of the step, see the run) | `runs/release_1.rst` |
+| Coverage | 90% of lines and branches | 99.1% / 98.6% partition, 98.7% / 97.4% top | `runs/release_1.rst` |
 
 ## Tools
 
@@ -96,29 +108,20 @@ with 0.1 ns from clock to Q (Icarus) or with their delayed wires driven
 
 ## Open items
 
-* The partition misses setup by 0.012 ns at one endpoint inside its FIR
-  (`u_history.forward_s3_reg` to `u_fir.imag_low_s4[0][45]_reg`), at the
-  slow corner, in its own sign-off and in flat timing at each placement. The
-  first pass missed by 0.238 ns; the flow now times at sign-off's corner
-  capacitance and agrees with it to the picosecond. The ECO's third round
-  ended 11 ps worse than its second, and the stage keeps the last round,
-  not the best.
-* Three read pins of the partition's T1 (`B_DOUT[22]` to `[24]`) drive up
-  to 112 fF against 64 fF: the ECO restored their read buffers, which
-  timing repair had removed, but legalization placed them 150 um away past
-  locked neighbours.
-* The top's `levels` check waits for the partition's sign-off.
-* Idle standard-cell power measured 21.94% before the top's clock gates; it
-  is estimated at about 14.4% with them (`runs/idle_gating.rst`). On the
-  routed top the idle window reads 19.9 mW of standard cells (30.6 mW
-  before); the workload window had not ended when this was recorded
-  (`runs/top_route_2.rst`).
-  The flat IR check takes that run's workload activity, and was last run
-  on the first pass's layouts (0.86%, `runs/flat_ir_2.rst`).
-* `make signoff` has not been run from a clean checkout. The figures come
-  from stages run one by one in `build/`, which `make` redoes from their
-  committed inputs.
+* A clean `make signoff` of the current commit has not been run. The last
+  clean run (`runs/release_1.rst`, c4b6df3) failed the top's `electrical`
+  check on `scan_out[3]` and `scan_out[0]` (0.761 ns against 0.75 ns),
+  failed its `record` check (no recorded row for the top), and failed the
+  idle power and flat IR steps. Those two steps stopped on empty SAIF
+  instance blocks, and passed when run again with the fixed window script
+  (14.44% idle power; flat IR in `runs/release_1.rst`). The top's fix was
+  run only in stages, on that run's routed top (`runs/top_route_4.rst`).
+  Release 1.0 waits for a clean run that passes.
 * The floorplan check's 40 um channel rule runs in `make selftest
   LEVEL=kgde_top`, not in CI, since the top's floorplan needs the routed
   partition's abstract.
-* Mutant survivors that the bars allow are listed in `runs/bench_3.rst`.
+* Mutant survivors that the bars allow are listed in `runs/bench_2.rst` and
+  `runs/bench_3.rst`: six in the partition. The release run's draw at the top
+  adds one, `u_arbiter.held[0]` stuck at 0. It is the queue's holding slot,
+  which `CORRELATORS` = 1 does not reach. No test for it has been added
+  (`runs/release_1.rst`).
