@@ -87,5 +87,26 @@ The picture ``runs/images/kgde_top_route.png`` is this run's GDS.
 Sign-off
 --------
 
-``signoff run signoff/kgde_top.toml --record`` on this top had not ended when
-this was written.
+The partition was signed off again on the same views, with ``--record``
+(``signoff_7/kgde_eq``: SIGNOFF PASS, 28 passed, figures written to
+``runs/signoff.csv``). The top's sign-off reads that report for
+``levels`` and for the partition's LVS. An attempt that read a copy of the
+release run's partition report stopped in LVS (``inside/kgde_eq``), since
+this build's partition GDS differs from the release's in its time stamp.
+``signoff run signoff/kgde_top.toml --record`` on this top
+(``signoff_7/kgde_top``)::
+
+    PASS  electrical   19 of 19 items passed
+            slew at slow: 0 pins over; worst scan_out[13] 0.6764 ns (at most 0.75)
+    PASS  slack        39 of 39 items passed
+            setup at slow +0.14632 ns, u_estimates.captured_fit[3]_reg/Q to u_fit.sum_i[49]_reg/D
+            hold at fast +0.049279 ns
+    PASS  drc          3 of 3 items passed, 1628 s
+    PASS  lvs          11 of 11 items passed, 590 s
+    PASS  ir           drop 0.163% VDD, 0.161% VSS (at most 1.5)
+    PASS  coverage     98.689% of lines, 97.364% of branches
+    SIGNOFF PASS kgde_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+``record`` wrote the top's 23 figures to ``runs/signoff.csv``, which the
+project's runs now compare against. This is a stage-built result. A clean
+``make signoff`` of this commit has not been run.

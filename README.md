@@ -18,7 +18,8 @@ and the review of the plan in `doc/design_review.rst`.
 
 ## Status
 
-The design is not yet signed off from a clean checkout. One `make signoff`
+Both levels pass `signoff`, but not yet in one clean run: the partition
+passed in a clean run, and the fixed top passed on a build made in stages. One `make signoff`
 run from a clean checkout of commit c4b6df3 (`runs/release_1.rst`) gave
 SIGNOFF PASS on the partition `kgde_eq`. On the top `kgde_top` it gave
 SIGNOFF FAIL, on two counts:
@@ -32,8 +33,7 @@ Every other check of the top passed, DRC and LVS among them.
 Commit c4e8902 fixes the port slew in the top's ECO. It repairs slew and
 load with a 20% margin, and buffers the long wires to slow output ports at
 their midpoint. That ECO was run on the release run's routed top
-(`runs/top_route_4.rst`), whose own checks pass; its `signoff run --record` had not ended
-when this was written. A clean `make signoff`
+(`runs/top_route_4.rst`), where `signoff run --record` gives SIGNOFF PASS (29 checks) and the own checks pass. A clean `make signoff`
 of the fixed commit has not been run, so the release is not marked.
 
 The RTL was frozen at 4c10554 and changed once after it, for idle power
@@ -45,7 +45,7 @@ from the release run's database.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sample clock, partition | 7.27 ns at slow, 1.08 V, 125 C, 5% OCV, 220 ps setup uncertainty | sign-off setup +0.051 ns; the flow reads the same | `runs/release_1.rst`, `runs/eq_route_5.rst` |
-| Sample clock, top | the same | sign-off setup +0.105 ns (release run), +0.146 ns (fixed ECO) | `runs/release_1.rst`, `runs/top_route_4.rst` |
+| Sample clock, top | the same | sign-off setup +0.105 ns (release run), +0.146 ns (fixed ECO, SIGNOFF PASS) | `runs/release_1.rst`, `runs/top_route_4.rst` |
 | Hold at fast | met, 50 ps uncertainty | partition +0.057 ns; top +0.044 ns (release run), +0.049 ns (fixed ECO) | `runs/release_1.rst`, `runs/top_route_4.rst` |
 | Slew, capacitance, fanout | within the SDC and Liberty limits | partition met, worst read pin 44.7 fF of 64; top: 2 ports at 0.761 ns of 0.75 (release run), met with the fixed ECO | `runs/release_1.rst`, `runs/top_route_4.rst` |
 | Flat timing, every mode and corner | closes with the second budget set | passes at every mode and corner; least port-group setup +0.114 ns (reset, `u_eq3`), least hold +0.082 ns (tx, `u_eq0`) | `runs/release_1.rst` |
@@ -72,9 +72,9 @@ sign the design off. The project writes no copy of its checks.
 ## Use
 
 The test command is `make ci`. `.ci/run` installs what the project's own
-scripts need and calls it on a clean checkout; a run from a clean clone of
-commit e1fc8f2 with an empty home folder took 13 minutes 25 seconds on 15
-cores, shared with other runs, with a pass at every step.
+scripts need and calls it on a clean checkout. A run from a clean clone of
+commit 2383019 with an empty home folder passed every step in 14 minutes
+23 seconds on 15 cores, while other runs shared the machine.
 
 | Command | What it does |
 |---|---|
@@ -97,9 +97,9 @@ cores, shared with other runs, with a pass at every step.
 
 The own checks cover only what `signoff` does not measure. TopMetal2
 spacing between wide lines (TM2.bR) is in the kit's DRC deck, which
-`signoff` runs with the recommended rules, and single-level clock-pin slew
-is judged by its electrical and clocks checks, so the project has no check
-of its own for them. The simulations use a copy of the kit's cell models
+`signoff` runs with the recommended rules. `make check` also measures it on
+the grid of a placed level. Single-level clock-pin slew is judged by
+`signoff`'s electrical and clocks checks. The simulations use a copy of the kit's cell models
 with 0.1 ns from clock to Q (Icarus) or with their delayed wires driven
 (Verilator), written into `build/checks/`.
 
@@ -115,7 +115,8 @@ with 0.1 ns from clock to Q (Icarus) or with their delayed wires driven
   idle power and flat IR steps. Those two steps stopped on empty SAIF
   instance blocks, and passed when run again with the fixed window script
   (14.44% idle power; flat IR in `runs/release_1.rst`). The top's fix was
-  run only in stages, on that run's routed top (`runs/top_route_4.rst`).
+  run only in stages, on that run's routed top, where it passes sign-off
+  and the top's figures are now recorded (`runs/top_route_4.rst`).
   Release 1.0 waits for a clean run that passes.
 * The floorplan check's 40 um channel rule runs in `make selftest
   LEVEL=kgde_top`, not in CI, since the top's floorplan needs the routed
