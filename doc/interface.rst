@@ -45,38 +45,38 @@ arbiter grants a fit. Between pulses ``fit_port`` and ``fit_bin`` hold.
 Partition ``kgde_eq``
 ---------------------
 
-=========================  =====  =====  ====================================================
-Port                       Dir    Width  Description
-=========================  =====  =====  ====================================================
-``clk``                    in     1      sample clock
-``rst_n``                  in     1      reset, released synchronously by the top
-``scan_en``, ``scan_mode`` in     1      as at the top
-``scan_in``, ``scan_out``  in/out 6      chain inputs and outputs
-``rx_valid``, ``rx_frame`` in     1      sample valid and frame marker
-``rx_i``, ``rx_q``         in     10     sample
-``tx_valid``, ``tx_frame`` out    1      equalized sample valid and frame marker
-``tx_i``, ``tx_q``         out    10     equalized sample
-``tap_wr``                 in     1      tap write
-``tap_bin``                in     7      bin of the tap write
-``tap_data``               in     60     fitted tap word
-``pref_load``              in     1      load ``pref_freq`` into correlator ``pref_sel``
-``pref_sel``               in     2      correlator index
-``pref_freq``              in     16     point frequency word
-``pref_start``             in     1      arm the loaded correlators
-``pref_abort``             in     1      end every armed dwell, no estimate
-``est_valid``              out    1      estimate valid
-``est_error``              out    1      a frame error fell inside the dwell
-``est_sel``                out    2      correlator index of the estimate
-``est_i``, ``est_q``       out    16     estimate
-``cfg_enable``             in     1      port takes part in sweeps, accepts tap writes
-``cfg_bypass``             in     1      output is x[n]
-``cfg_leak``               in     4      leak shift of the tap step
-``cfg_dwell``              in     4      dwell of 2^max(cfg_dwell, 1) frames
-``cfg_loop_delay``         in     10     analog loop delay in cycles, 16 to 1023
-``sts_ready``              out    1      initialization done
-``sts_active``             out    1      a correlator is armed
-``sts_frame_error``        out    1      one-cycle pulse per frame error
-=========================  =====  =====  ====================================================
+============================  ======  =====  ====================================================
+Port                          Dir     Width  Description
+============================  ======  =====  ====================================================
+``clk``                       in      1      sample clock
+``rst_n``                     in      1      reset, released synchronously by the top
+``scan_en``, ``scan_mode``    in      1      as at the top
+``scan_in``, ``scan_out``     in/out  6      chain inputs and outputs
+``rx_valid``, ``rx_frame``    in      1      sample valid and frame marker
+``rx_i``, ``rx_q``            in      10     sample
+``tx_valid``, ``tx_frame``    out     1      equalized sample valid and frame marker
+``tx_i``, ``tx_q``            out     10     equalized sample
+``tap_wr``                    in      1      tap write
+``tap_bin``                   in      7      bin of the tap write
+``tap_data``                  in      60     fitted tap word
+``pref_load``                 in      1      load ``pref_freq`` into correlator ``pref_sel``
+``pref_sel``                  in      2      correlator index
+``pref_freq``                 in      16     point frequency word
+``pref_start``                in      1      arm the loaded correlators
+``pref_abort``                in      1      end every armed dwell, no estimate
+``est_valid``                 out     1      estimate valid
+``est_error``                 out     1      a frame error fell inside the dwell
+``est_sel``                   out     2      correlator index of the estimate
+``est_i``, ``est_q``          out     16     estimate
+``cfg_enable``                in      1      port takes part in sweeps, accepts tap writes
+``cfg_bypass``                in      1      output is x[n]
+``cfg_leak``                  in      4      leak shift of the tap step
+``cfg_dwell``                 in      4      dwell of 2^max(cfg_dwell, 1) frames
+``cfg_loop_delay``            in      10     analog loop delay in cycles, 16 to 1023
+``sts_ready``                 out     1      initialization done
+``sts_active``                out     1      a correlator is armed
+``sts_frame_error``           out     1      one-cycle pulse per frame error
+============================  ======  =====  ====================================================
 
 Every input but ``clk`` and ``rst_n`` is registered at its pin, and every
 output comes straight from a register. The top drives ``tap_bin``,

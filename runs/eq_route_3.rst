@@ -1,5 +1,5 @@
 Partition to GDS with the skew, read-path and hold fixes
-=======================================================
+========================================================
 
 This run took the partition from synthesis to GDS and the routed abstract
 (``make gds abstract_final LEVEL=kgde_eq THREADS=8``). It carries five
@@ -35,7 +35,7 @@ Group (mean, ns)                       eq_route_2      this run
 all registers                          2.433           2.517
 input registers ``in_*`` (west)        2.652           2.641
 output registers ``tx_*`` (east)       2.405           2.476
-interface ``est_*``, ``sts_*`` (south) 2.437, 2.439    2.519, 2.508
+south ``est_*``, ``sts_*``             2.437, 2.439    2.519, 2.508
 taps, ``u_taps`` (min to max)          2.272 to 2.473  2.351 to 2.544
 correlator (min to max)                2.309 to 2.683  2.393 to 2.690
 SRAM clock pins                        2.552 to 2.600  2.636 to 2.688

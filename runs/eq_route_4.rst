@@ -1,5 +1,5 @@
 Partition to GDS at sign-off's corner capacitance, on the second budgets
-=======================================================================
+========================================================================
 
 This run took the partition from synthesis to GDS and the routed abstract
 (``make gds abstract_final LEVEL=kgde_eq``, 8 threads) with the second port

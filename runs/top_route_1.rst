@@ -106,7 +106,7 @@ stream merged the partition's GDS into the four instances::
 ==============  ===========  ===========  ==========  ==========  ==========
 Stage           Setup slow   Hold fast    Time        Cells       Other
 ==============  ===========  ===========  ==========  ==========  ==========
-detail_place    -0.135 ns    -0.690 ns    4 min       not counted ideal clock
+detail_place    -0.135 ns    -0.690 ns    4 min       -           ideal clock, cells not counted
 post_cts        +0.008 ns    +0.025 ns    64 s        21,678
 global_route    +0.050 ns    +0.045 ns    545 s       22,947      overflow 0
 detail_route    +0.122 ns    -0.003 ns    3,837 s     22,978      0 violations

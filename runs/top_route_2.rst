@@ -1,5 +1,5 @@
 Top to GDS with its clock gates, on the partition of eq_route_4
-==============================================================
+===============================================================
 
 This run took the top from synthesis to GDS (``make gds LEVEL=kgde_top``,
 8 threads) on the routed views of ``eq_route_4``, with the four partitions'
