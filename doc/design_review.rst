@@ -65,7 +65,7 @@ First review
      - The sequencer times a port out and sends ``pref_abort``. Correlator
        state holds between samples, so an armed dwell needs no clock.
      - ``+test=faults`` (port 1 stops mid-dwell), ``+test=idle`` (traffic
-       stops mid-dwell), ``make idle_power`` (open, see below)
+       stops mid-dwell), ``make idle_power`` (see below)
    * - R6
      - A reset of one domain alone loaded reset values into the other, or
        not, depending on the number of writes made before it.
@@ -241,17 +241,13 @@ differences between the ring node and this specification.
        edge 3 to 20), ``+test=reset_min`` (accesses from edge 3 after each
        ring reset)
 
-Open cases
+Flow items
 ----------
 
 Every failing case of the three tables has a bench run that passes. The
 flow items named beside them stand as follows. The idle power of R5
 measured 21.94% of the workload's against 15% before the top's clock gates
-were added (``runs/signoff_1.rst``). With the gates it measured 14.45% on
-``top_route_2`` (``runs/top_route_2.rst``); for the release run see
-``runs/release_1.rst``. The one rebudget of R13 is made, and flat timing
-passes every port group on the second set in the release run
-(``runs/release_1.rst``). The partition's own sign-off passes in the
-release run. The top's failed there on two scan output ports at 0.761 ns
-of slew against 0.75 ns, which the top's ECO now repairs
-(``runs/top_route_4.rst``).
+were added (``runs/signoff_1.rst``), and 14.44% with them in the release
+run (``runs/release_2.rst``). The one rebudget of R13 is made, and flat
+timing passes every port group on the second set in the release run. Both
+levels pass their sign-off in that run.

@@ -10,21 +10,21 @@ equalizer to work as specified.
 Outline and pins
 ----------------
 
-=========================  ==========================  ==========================
-Item                       ``kgde_top``                ``kgde_eq`` (inside)
-=========================  ==========================  ==========================
-Die                        2956.32 x 2366.28 um        1448.16 x 907.20 um
-Aspect (width / height)    1.249                       1.596
-Signal layers              Metal1 to TopMetal1         Metal1 to Metal5
-Supply pins                VDD, VSS on TopMetal2       VDD, VSS on TopMetal1
-West edge                  ``clk``, ``rst_n``, ``rx*``  ``rx_*``
-East edge                  ``tx*``, ``pilot*``,        ``tx_*``
-                           ``fit_*``
-North edge                 ``ring_*``, ``scan_*``
-South edge                                             tap bus, pilot reference,
-                                                       estimates, configuration,
-                                                       status, reset, scan
-=========================  ==========================  ==========================
+===========================  ==============================  ============================
+Item                         ``kgde_top``                    ``kgde_eq`` (inside)
+===========================  ==============================  ============================
+Die                          2956.32 x 2366.28 um            1448.16 x 907.20 um
+Aspect (width / height)      1.249                           1.596
+Signal layers                Metal1 to TopMetal1             Metal1 to Metal5
+Supply pins                  VDD, VSS on TopMetal2           VDD, VSS on TopMetal1
+West edge                    ``clk``, ``rst_n``, ``rx*``     ``rx_*``
+East edge                    ``tx*``, ``pilot*``,            ``tx_*``
+                             ``fit_*``
+North edge                   ``ring_*``, ``scan_*``
+South edge                                                   tap bus, pilot reference,
+                                                             estimates, configuration,
+                                                             status, reset, scan
+===========================  ==============================  ============================
 
 Signal pins sit on Metal3 and Metal5 on the west and east edges and on
 Metal2 and Metal4 on the north and south edges, at a 2 um pitch (0.5 um on
@@ -43,6 +43,15 @@ them. Feed both supply nets over the whole TopMetal2 strap set of the macro.
 The top's TopMetal2 straps are 4 um wide every 80 um, below the width at
 which the kit's wide-line spacing rule applies.
 
+In the release run (``runs/release_2.rst``), static drop at slow was
+0.22% (VDD) and 0.15% (VSS) in the partition alone and 0.16% on each rail
+in the top alone, each fed at its own supply pins. Across both levels, at
+the workload's activity (each partition 49.3 to 49.5 mW, the top's own
+cells 18.3 mW), the worst drop was 0.91% on VDD and 0.81% on VSS, both in
+the top's grid east of the die centre, at (1637.5, 982.8) and
+(1625.5, 963.9) um; the worst point inside a partition was 0.73% (VDD,
+``u_eq0``).
+
 Clocks
 ------
 
@@ -56,8 +65,7 @@ arrival at the top's registers. The timing view gives 2.07 to 2.55 ns of inserti
 at slow and 0.93 to 1.19 ns at fast. After routing, the partitions'
 registers stand 0.17 to 0.31 ns before the top's at slow and 0.05 to
 0.10 ns before them at fast. These figures come from flat timing in the
-release run, ``runs/release_1.rst``, and ``runs/top_route_4.rst`` reads
-the same within 5 ps.
+release run, ``runs/release_2.rst``.
 
 ``ring_clk`` (25 MHz) is asynchronous to ``clk``. It has a tree of its own
 at the top and does not enter the partitions. In scan shift both clocks run
@@ -129,7 +137,7 @@ to 23 run through the partitions (chain 6p + c is chain c of ``u_eq<p>``),
 chains 24 to 29 hold the top's ``clk`` flops and chain 30 its ``ring_clk``
 flops. Chains 0 to 23 hold 284 or 285 flops (the
 partition's six chains), chains 24 to 29 hold 373 or 374, and chain 30
-holds 256, 9,326 flops in all (``make scan_shift`` in ``runs/release_1.rst``). No chain is longer than 400 flops, each chain has one
+holds 256, 9,326 flops in all (``make scan_shift`` in ``runs/release_2.rst``). No chain is longer than 400 flops, each chain has one
 clock, and none ends on a synchronizer's first stage.
 
 
@@ -186,22 +194,20 @@ channelizer. Flat timing on the second budget set passes every port group
 at every placement, in both modes and at every corner. The least setup
 slack through a group at slow is +3.342 ns on the tap bus and +3.656 ns on
 the pilot reference (both at ``u_eq3``), +4.471 ns on ``rx`` (``u_eq1``)
-and +0.114 ns on the release of ``rst_n`` (``u_eq3``). The least hold slack
-at fast is +0.082 ns on ``tx`` (``u_eq0``). These come from the release
-run, ``runs/release_1.rst``. On the fixed top of ``runs/top_route_4.rst``,
-the reset's least slack is +0.404 ns and the estimates' +2.221 ns. Every
-other group is within 0.02 ns of these figures.
+and +0.404 ns on the release of ``rst_n`` (``u_eq3``). The least hold slack
+at fast is +0.084 ns on ``tx`` (``u_eq0``). These come from the release
+run, ``runs/release_2.rst``.
 
 **SRAM read path.** The read from each partition macro to its register
 has, at slow, +0.410 ns (H0), +0.305 ns (H1), +0.227 ns (T0) and +0.101 ns
 (T1), with a buffer within 21 um of every read pin; the worst read pin
 drives 44.7 fF against its 64 fF limit (``runs/eq_route_5.rst``, whose
-partition the release run rebuilt byte for byte, ``runs/release_1.rst``).
+partition the release run rebuilt byte for byte, ``runs/release_2.rst``).
 
 **Clock offset.** Each partition gates its clock near its root, so its
 insertion delay differs from the spine's. The top's tree drives each
 partition pin early by that delay, and the offset that remains (0.17 to
-0.31 ns early at slow, ``runs/release_1.rst``) lands on every boundary path. Its effect is inside
+0.31 ns early at slow, ``runs/release_2.rst``) lands on every boundary path. Its effect is inside
 the flat slacks above, and it is why the second budget set was derived
 from flat timing rather than from the partition alone.
 

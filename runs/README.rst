@@ -181,3 +181,12 @@ named in the first column.
      - 0
      - see ``top_route_4.rst``
      - 388,463
+   * - ``release_2.rst``
+     - both
+     - ``make signoff`` from a clean checkout of 6ac38f5 (release 1.0)
+     - partition +0.051, top +0.146 (sign-off)
+     - 0.000
+     - partition +0.057, top +0.049 (fast)
+     - 0
+     - 0 (sign-off drc, both levels)
+     - 353,471 and 388,463

@@ -18,48 +18,39 @@ and the review of the plan in `doc/design_review.rst`.
 
 ## Status
 
-Both levels pass `signoff`, but not yet in one clean run: the partition
-passed in a clean run, and the fixed top passed on a build made in stages. One `make signoff`
-run from a clean checkout of commit c4b6df3 (`runs/release_1.rst`) gave
-SIGNOFF PASS on the partition `kgde_eq`. On the top `kgde_top` it gave
-SIGNOFF FAIL, on two counts:
-
-* two scan output ports, `scan_out[3]` and `scan_out[0]`, reach 0.761 ns of
-  slew at slow against 0.75 ns;
-* `runs/signoff.csv` had no recorded row for the top.
-
-Every other check of the top passed, DRC and LVS among them.
-
-Commit c4e8902 fixes the port slew in the top's ECO. It repairs slew and
-load with a 20% margin, and buffers the long wires to slow output ports at
-their midpoint. That ECO was run on the release run's routed top
-(`runs/top_route_4.rst`), where `signoff run --record` gives SIGNOFF PASS (29 checks) and the own checks pass. A clean `make signoff`
-of the fixed commit has not been run, so the release is not marked.
+Signed off. **Release 1.0** is commit 6ac38f5 (release note:
+`doc/release_1.0.rst`). One `make signoff` run on a fresh clone of that
+commit, with an empty `build/`, gave SIGNOFF PASS at both levels,
+`kgde_eq` (30 checks) and `kgde_top` (31 checks), and every own check of
+the project passed: flat timing in every mode and corner with the second
+budget set, flat IR, idle power, scan shift, the four-state run, clock-pin
+slew, outline and the hand-off (`runs/release_2.rst`). `signoff run
+--release` on that build then passed at both levels. Later commits change
+only records and documents.
 
 The RTL was frozen at 4c10554 and changed once after it, for idle power
 (`runs/idle_gating.rst`). Every figure below names the run that gave it.
-`release_1` is the clean run of c4b6df3. `eq_route_5` built the same
-partition byte for byte. `top_route_4` is the fixed top, built in stages
-from the release run's database.
+`release_2` is the release run. The partition it built is byte for byte
+that of `eq_route_5` and `release_1`, and its top that of `top_route_4`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, partition | 7.27 ns at slow, 1.08 V, 125 C, 5% OCV, 220 ps setup uncertainty | sign-off setup +0.051 ns; the flow reads the same | `runs/release_1.rst`, `runs/eq_route_5.rst` |
-| Sample clock, top | the same | sign-off setup +0.105 ns (release run), +0.146 ns (fixed ECO, SIGNOFF PASS) | `runs/release_1.rst`, `runs/top_route_4.rst` |
-| Hold at fast | met, 50 ps uncertainty | partition +0.057 ns; top +0.044 ns (release run), +0.049 ns (fixed ECO) | `runs/release_1.rst`, `runs/top_route_4.rst` |
-| Slew, capacitance, fanout | within the SDC and Liberty limits | partition met, worst read pin 44.7 fF of 64; top: 2 ports at 0.761 ns of 0.75 (release run), met with the fixed ECO | `runs/release_1.rst`, `runs/top_route_4.rst` |
-| Flat timing, every mode and corner | closes with the second budget set | passes at every mode and corner; least port-group setup +0.114 ns (reset, `u_eq3`), least hold +0.082 ns (tx, `u_eq0`) | `runs/release_1.rst` |
+| Sample clock, partition | 7.27 ns at slow, 1.08 V, 125 C, 5% OCV, 220 ps setup uncertainty | sign-off setup +0.051 ns | `runs/release_2.rst` |
+| Sample clock, top | the same | sign-off setup +0.146 ns | `runs/release_2.rst` |
+| Hold at fast | met, 50 ps uncertainty | partition +0.057 ns, top +0.049 ns | `runs/release_2.rst` |
+| Slew, capacitance, fanout | within the SDC and Liberty limits | met at both levels; worst partition read pin 44.7 fF of 64, worst top port slew 0.676 ns of 0.75 | `runs/release_2.rst` |
+| Flat timing, every mode and corner | closes with the second budget set | passes at every mode and corner; least setup +0.051 ns, least hold +0.049 ns; least port-group setup +0.404 ns (reset, `u_eq3`), least port-group hold +0.084 ns (tx, `u_eq0`) | `runs/release_2.rst` |
 | Port budgets | rebudgeted once from the first flat run | second set derived per port group (1.8 to 6.1 ns partition share), first set kept beside it | `runs/rebudget/budgets.rst` |
 | Output samples per cycle, lowest port | 1.0 | 1.0 | `runs/bench_3.rst` |
 | Latency, top input to top output | at most 10 cycles | 8 cycles, spread 0 | `runs/bench_3.rst` |
 | Fit spacing while work is queued | at most 64 cycles | 64 cycles | `runs/bench_3.rst` |
 | Fits waited by a queued bin | at most 4 | 2 | `runs/bench_3.rst` |
-| Partition outline | 1.6:1 at 52% | 1448.16 x 907.20 um, 1.596:1 | `runs/release_1.rst` |
-| Top outline | near-square, at most 1.25:1, channels of at most 40 um | 2956.32 x 2366.28 um, 1.249:1, 39.84 um channels | `runs/release_1.rst` |
+| Partition outline | 1.6:1 at 52% | 1448.16 x 907.20 um, 1.596:1 | `runs/release_2.rst` |
+| Top outline | near-square, at most 1.25:1, channels of at most 40 um | 2956.32 x 2366.28 um, 1.249:1, 39.84 um channels | `runs/release_2.rst` |
 | Cells | about 16,000 per partition (ceiling 32,000) | 16,756 logic cells per partition at `CORRELATORS` = 1 | `runs/eq_route_4.rst` |
-| Static IR drop | 1.5% per level, 3% flat | partition 0.22%, top 0.16% in sign-off; flat 0.91% at the workload's activity (rerun of the step, see the run) | `runs/release_1.rst` |
-| Idle standard-cell power | at most 15% of full load | 14.44% (19.9 mW idle, 137.9 mW workload, at slow; rerun of the step, see the run) | `runs/release_1.rst` |
-| Coverage | 90% of lines and branches | 99.1% / 98.6% partition, 98.7% / 97.4% top | `runs/release_1.rst` |
+| Static IR drop | 1.5% per level, 3% flat | partition 0.22%, top 0.16% in sign-off; flat 0.91% at the workload's activity | `runs/release_2.rst` |
+| Idle standard-cell power | at most 15% of full load | 14.44% (19.9 mW idle, 137.9 mW workload, at slow) | `runs/release_2.rst` |
+| Coverage | 90% of lines and branches | 99.1% / 98.6% partition, 98.7% / 97.4% top | `runs/release_2.rst` |
 
 ## Tools
 
@@ -108,21 +99,28 @@ with 0.1 ns from clock to Q (Icarus) or with their delayed wires driven
 
 ## Open items
 
-* A clean `make signoff` of the current commit has not been run. The last
-  clean run (`runs/release_1.rst`, c4b6df3) failed the top's `electrical`
-  check on `scan_out[3]` and `scan_out[0]` (0.761 ns against 0.75 ns),
-  failed its `record` check (no recorded row for the top), and failed the
-  idle power and flat IR steps. Those two steps stopped on empty SAIF
-  instance blocks, and passed when run again with the fixed window script
-  (14.44% idle power; flat IR in `runs/release_1.rst`). The top's fix was
-  run only in stages, on that run's routed top, where it passes sign-off
-  and the top's figures are now recorded (`runs/top_route_4.rst`).
-  Release 1.0 waits for a clean run that passes.
+Nothing that the specification or `signoff` asks for is open, and
+`signoff/pending` is empty. These weaknesses stay listed:
+
+* Mutant survivors that the bars allow are listed in `runs/bench_2.rst` and
+  `runs/bench_3.rst`: six in the partition. The top's draw has one more,
+  `u_arbiter.held[0]` stuck at 0 (`runs/release_1.rst`,
+  `runs/release_2.rst`). It is the fit queue's holding slot. By a reading
+  of the RTL, not by a proof, `CORRELATORS` = 1 never sets it: each dwell
+  queues at most one bin per port, and a dwell starts only when none of its
+  ports has a full queue. No test reaches it, and none was added.
+* The stricter copy of the kit's antenna deck (from `signoff help
+  closing`), which neither `signoff` nor the project's checks run, flags six
+  gates of the release top's GDS at ratios of 200.2 to 246.9 against 200.
+  Four are on the top's estimate store inputs. The worst, at 246.9 on an
+  input of `g_store[1]`, is above the 220 that the guide lets stand. No
+  diodes were added for them (`runs/release_2.rst`).
 * The floorplan check's 40 um channel rule runs in `make selftest
   LEVEL=kgde_top`, not in CI, since the top's floorplan needs the routed
   partition's abstract.
-* Mutant survivors that the bars allow are listed in `runs/bench_2.rst` and
-  `runs/bench_3.rst`: six in the partition. The release run's draw at the top
-  adds one, `u_arbiter.held[0]` stuck at 0. It is the queue's holding slot,
-  which `CORRELATORS` = 1 does not reach. No test for it has been added
-  (`runs/release_1.rst`).
+* `signoff` notes what it left out of the release run: the top's antenna
+  check has no antenna values for the partition's inputs, the equivalence
+  and RTL checks compare with `scan_en` and `scan_mode` at 0, 112 of the
+  partition's 6,421 RTL compare points rest on random cycles rather than a
+  proof, DRC leaves density out, and activity comes from runs without cell
+  delays (`runs/release_2.rst`).
