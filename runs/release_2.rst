@@ -74,6 +74,10 @@ the same figures::
     eco_2         setup +0.146 ns  hold +0.049 ns  nets 36
     final         setup +0.146 ns  hold +0.049 ns  cells 23,790  cell area 388,463 um2
 
+The layout pictures ``runs/images/kgde_top_route.png`` and its small copy
+in the README were drawn from ``top_route_4``'s GDS. This run's
+``final.odb`` and ``final.v`` have the same SHA-256 as that build's.
+
 Sign-off (``runs/release_2/kgde_top_signoff.txt``)::
 
     PASS  electrical   worst slew scan_out[13] 0.6764 ns (at most 0.75)

@@ -64,8 +64,8 @@ sign the design off. The project writes no copy of its checks.
 
 The test command is `make ci`. `.ci/run` installs what the project's own
 scripts need and calls it on a clean checkout. A run from a clean clone of
-commit 2383019 with an empty home folder passed every step in 14 minutes
-23 seconds on 15 cores, while other runs shared the machine.
+commit 475dcb1 with an empty home folder passed every step in 15 minutes
+56 seconds on 15 cores.
 
 | Command | What it does |
 |---|---|
