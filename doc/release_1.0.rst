@@ -23,6 +23,7 @@ four-state run         no control output unknown after reset, RTL and gate netli
 clock-pin slew         6,868 pins, worst 0.088 ns at slow against 0.75 ns
 outline                partition 1.596:1, top 1.249:1 with 39.84 um channels
 hand-off               22 files with their manifest, both budget sets read back
+floorplan check        both placed levels, TopMetal2 spacing among its items (run after)
 =====================  =============================================================
 
 What is delivered

@@ -126,6 +126,17 @@ chains (1,707 flops) and the top's 31 chains (9,326 flops). The four-state
 run leaves no control output unknown after reset, at either level, in RTL
 or gate netlist. Both outlines pass: the top's channels are 39.84 um.
 
+``make signoff`` does not run the floorplan and scan check. After the run,
+``make check CHECK_STAGE=detail_place`` ran on this build's placed
+databases of both levels, with the databases taken as built (``make -o``):
+the top passes 30 items and the partition 26, with ``wide TopMetal2
+spacing`` at 0 pairs of lines over 5 um wide closer than 5 um, of the
+top's 59 TopMetal2 lines, and every chain through its partition. The same
+check on the top's final database fails two items, ``spine height`` (it
+reads the utilization from the routed cell area, 99.5%) and ``partition
+chains`` (chains 0 to 23). The check is written for a placed level, and the
+second failure's cause in the routed database was not traced.
+
 Idle power and flat IR
 ----------------------
 

@@ -25,8 +25,9 @@ commit, with an empty `build/`, gave SIGNOFF PASS at both levels,
 the project passed: flat timing in every mode and corner with the second
 budget set, flat IR, idle power, scan shift, the four-state run, clock-pin
 slew, outline and the hand-off (`runs/release_2.rst`). `signoff run
---release` on that build then passed at both levels. Later commits change
-only records and documents.
+--release` on that build then passed at both levels, and so did the
+floorplan and scan check, with its TopMetal2 spacing item, on the build's
+placed levels. Later commits change only records and documents.
 
 The RTL was frozen at 4c10554 and changed once after it, for idle power
 (`runs/idle_gating.rst`). Every figure below names the run that gave it.
