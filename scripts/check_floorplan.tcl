@@ -94,6 +94,17 @@ if {[info exists ::env(CHECK_BREAK)]} {
                 }
             }
         }
+        partition {
+            set inst [macro_at u_eq0]
+            set first [$inst findITerm "scan_in\[0\]"]
+            set second [$inst findITerm "scan_in\[1\]"]
+            set first_net [$first getNet]
+            set second_net [$second getNet]
+            $first disconnect
+            $second disconnect
+            $first connect $second_net
+            $second connect $first_net
+        }
         layer {
             set env(SIGNAL_LAYERS) Metal1-TopMetal2
         }
@@ -129,10 +140,13 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # Outline and utilization
+# Filler cells are left out of the areas: the routed database fills every
+# free site with them, which would read as a full core.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -214,7 +228,7 @@ if {$level eq "kgde_eq"} {
     set partition [[macro_at u_eq0] getMaster]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {$master ne $partition} {
+        if {$master ne $partition && [$master getType] ne "CORE_SPACER"} {
             set own_area [expr {$own_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         }
     }
@@ -423,6 +437,8 @@ for {set i 0} {$i < $count} {incr i} {
 verdict "wide TopMetal2 spacing" [expr {$close == 0}] "$close pairs of lines over 5 um wide closer than 5 um over 50 um, of $count lines"
 
 # Scan chains: trace each from scan_in to scan_out
+# Antenna diodes are skipped as loads: routing hangs them on port and block
+# pin nets, and having no output they cannot carry a chain.
 proc loads_through_buffers {net} {
     set found {}
     if {$net eq "NULL"} {
@@ -431,6 +447,7 @@ proc loads_through_buffers {net} {
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} continue
         set inst [$pin getInst]
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
         set cell [[$inst getMaster] getName]
         if {[string match *_buf_* $cell] || [string match *dlygate* $cell]} {
             lappend found {*}[loads_through_buffers [[$inst findITerm X] getNet]]
