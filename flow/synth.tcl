@@ -25,6 +25,20 @@ synth -top $top -flatten -run :fine
 synth -top $top -flatten -noabc -run fine:check
 opt -purge
 
+# Note the register each flop drives. Mapping inverts the flops with a
+# reset value of 1, which then lose their names.
+set registers [dict create]
+tee -q -o $out/registers.txt dump t:\$_*DFF*
+set file [open $out/registers.txt]
+foreach line [split [read $file] \n] {
+    regexp {^\s*cell \S+ (\S+)$} $line -> cell
+    if {[regexp {^\s*connect \\Q \\(\S+)(?: \[(\d+)\])?$} $line -> wire bit]} {
+        if {$bit ne ""} { append wire "\[$bit\]" }
+        dict set registers $cell ${wire}_reg
+    }
+}
+close $file
+
 # Map flops and logic at the slow corner
 dfflibmap -liberty $liberty {*}$dont_use
 opt
@@ -69,6 +83,20 @@ foreach module $::env(SYNTH_BLACKBOXES) {
         setparam {*}$unset t:$module
     }
 }
+
+# Name the inverted flops after their registers, last, so that nothing
+# else in the netlist changes
+tee -q -o $out/unnamed.txt select -list t:sg13g2_*df* n:\$* %i
+set file [open $out/unnamed.txt]
+yosys cd $top
+foreach line [split [read $file] \n] {
+    set cell [string range $line [string first / $line]+1 end]
+    if {[dict exists $registers $cell]} {
+        yosys rename $cell [dict get $registers $cell]
+    }
+}
+yosys cd ..
+close $file
 
 # Report and write
 check -assert -mapped

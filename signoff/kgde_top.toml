@@ -83,9 +83,7 @@ reason = "scan chains are stitched after global placement"
 
 # Ring node crossings. The request and acknowledge toggles pass two-stage
 # synchronizers; every data word is held while its handshake is in flight
-# and taken on the synchronized toggle. Registers named _3xxxx_ are bits of
-# shadow_port and config_port with a reset value of 1, which synthesis built
-# from inverted flops and renamed.
+# and taken on the synchronized toggle.
 [[crossing]]
 scheme = "synchroniser"
 from = ["copy_ack_reg", "copy_request_reg", "load_ack_reg", "load_request_reg", "read_ack_reg", "read_request_reg", "reload_request_reg"]
@@ -129,83 +127,5 @@ reason = "held while its handshake is in flight and taken on the synchronized to
 
 [[crossing]]
 scheme = "qualified"
-from = ["_31751_", "_31752_", "_31754_", "_31755_", "_31757_", "_31758_", "_31760_", "_31761_"]
-to = ["config_port"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["_31762_"]
-to = ["_31741_"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["_31759_"]
-to = ["_31738_"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["_31756_"]
-to = ["_31735_"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["_31753_"]
-to = ["_31732_"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["_31750_"]
-to = ["_31729_"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["_31749_"]
-to = ["_31728_"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["_31741_"]
-to = ["_31762_"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["_31738_"]
-to = ["_31759_"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["_31735_"]
-to = ["_31756_"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["_31732_"]
-to = ["_31753_"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["_31729_"]
-to = ["_31750_"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["_31728_"]
-to = ["_31749_"]
-reason = "held while its handshake is in flight and taken on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["config_port", "read_address[*]_reg"]
+from = ["read_address[*]_reg"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
