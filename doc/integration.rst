@@ -218,8 +218,65 @@ Physical hand-off
 partitions merged in, the partition's GDS, its LEF abstract and Liberty at
 the slow, typical and fast corners, both final netlists, SPEF at each
 corner (capacitance scaled as sign-off extracts), the top's SDC of each
-mode, and the partition's SDC of each mode in both budget sets. The
-partition's SDC sources ``/opt/signoff/sdc.tcl``, which the sign-off tool
-installs and which defines ``at_mean_arrival``. A manifest gives each
-file's size and SHA-256 and the commit. ``make handoff HANDOFF_BUILD=no``
-packs the views as they stand in ``build/``.
+mode, and the partition's SDC of each mode in both budget sets. It adds
+the build's flat timing report (``make flat_timing``) and flat IR report
+(``make flat_ir``), and stops if either is missing, ends without its
+verdict or is older than the views. A manifest gives each file's size and
+SHA-256 and the commit. ``make handoff HANDOFF_BUILD=no`` packs the views
+as they stand in ``build/``, or in the folder that ``HANDOFF_FROM`` names.
+
+Hand-off constraints
+--------------------
+
+The hand-off's SDC files are flat, with numbers. ``make handoff`` reads
+each mode's project SDC in OpenROAD on the routed layout, with the
+parasitics of all three corners and the sign-off helper
+``/opt/signoff/sdc.tcl``, as sign-off reads it, and has OpenSTA write back
+the constraints it holds. A file therefore holds only plain commands
+(clocks, uncertainty, propagation, case analysis, derates, drivers, loads,
+port delays and exceptions) and no ``source``, variable or
+``at_mean_arrival``. It reads in OpenSTA with the hand-off's netlist and
+the PDK's Liberty alone. The partition's files are written once for each
+budget set, and a ``set_units`` line (ns, pF) heads each file.
+
+The port delays count from the mean clock arrival at the registers. In the
+project SDC, ``at_mean_arrival`` takes the propagated clock latency of each
+register of the level at each corner (macros left out), averages it, and
+returns ``-clock clk -reference_pin`` with the clock pin of the register
+nearest that mean at every corner. The flat files keep that reference pin
+and propagate their clocks, so OpenSTA adds the register's clock arrival,
+at whatever corner you time, to every port delay. The head of each file
+names the register and gives the mean. In the release build they are:
+
+==========  ==========  ================================  ========  ========  ========
+Level       Clock       Reference pin                     Slow, ns  Typ, ns   Fast, ns
+==========  ==========  ================================  ========  ========  ========
+kgde_top    clk         ``u_fit.held_double[9]_reg/CLK``  3.731     2.375     1.633
+kgde_top    ring_clk    ``u_ring.in_count[3]_reg/CLK``    1.063     0.689     0.475
+kgde_eq     clk         ``taps_s3[55]_reg/CLK``           2.483     1.587     1.085
+==========  ==========  ================================  ========  ========  ========
+
+Time the macro with its clocks propagated and the hand-off SPEF of the
+corner. With ideal clocks the reference pin adds nothing, and each budget
+then counts from the edge at the clock port, early by the mean arrival.
+
+On the chip side, the budgets assume that the registers outside each port
+take the clock when the macro's registers do: at the clock's arrival at
+the macro's clock port plus the mean arrival at the same corner. Clock the
+chip's registers at the ports at that time, or take the difference out of
+the chip's side of each path. From that time, the path into an input port
+has its maximum input delay, and the path out of an output port has its
+maximum output delay before the next edge. The minimum delays are 0, so
+the hold checks count from the same time.
+
+``make handoff`` reads each file back in OpenSTA from the hand-off folder
+alone, with every ``source`` refused, and compares each port's delays
+(value, side, edge, clock and reference pin) and every other constraint
+with the project SDC as the flattening read it. For the partition it also
+compares the late input delay on ``rx_valid`` with the period less the
+set's share. Any difference stops the hand-off, and ``sdc_check.txt`` lists
+each file's port delays by group. ``make handoff_selftest`` shows the
+readback stopping on spoiled files: a changed delay, a delay moved to the
+falling edge or stripped of its reference pin, a changed derate or case
+analysis, a ``source`` of the helper, other units, a port the design lacks
+and the other budget set.

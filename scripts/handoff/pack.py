@@ -9,9 +9,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
-SOURCE_WORD = re.compile(r"(^|[\s;\[{])source\s")
-NOT_STANDALONE = re.compile(r"::env\(|\[info script\]|\bglob\b")
+VERDICT = re.compile(r"^(PASS|pass|FAIL)\b")
 C_UNIT = re.compile(r"^\*C_UNIT\s+(\S+)\s+PF\s*$")
 CORNER_SPEF = re.compile(r"_(?P<corner>[a-z]+)\.spef$")
 
@@ -43,39 +41,6 @@ def check_spef_unit(path, corner, scales):
     raise Broken(f"{path} has no *C_UNIT line in its header")
 
 
-def flatten(path, root, keep, chain=()):
-    # Inline every project file an SDC sources, keep the tool's own helpers
-    check_view(path)
-    if path in chain:
-        raise Broken(f"{path} sources itself through {' '.join(str(p) for p in chain)}")
-    lines = []
-    with open(path) as stream:
-        for number, line in enumerate(stream, start=1):
-            code = line.lstrip()
-            if code.startswith("#"):
-                lines.append(line)
-                continue
-            if NOT_STANDALONE.search(code):
-                raise Broken(f"{path}:{number} depends on the session it is read in: {line.strip()}")
-            match = SOURCE.match(line)
-            if match:
-                target = match.group(1)
-                if target in keep:
-                    lines.append(line)
-                    continue
-                if target.startswith("/") or "$" in target or "[" in target:
-                    raise Broken(f"{path}:{number} sources {target}, which the hand-off cannot carry")
-                lines.append(f"# from {target}\n")
-                lines.extend(flatten(root / target, root, keep, chain + (path,)))
-                continue
-            if SOURCE_WORD.search(code):
-                raise Broken(f"{path}:{number} reads a file in a way the hand-off cannot follow: {line.strip()}")
-            lines.append(line)
-    if lines and not lines[-1].endswith("\n"):
-        lines[-1] += "\n"
-    return lines
-
-
 def parse_pairs(text, what):
     words = text.split()
     if not words or len(words) % 2:
@@ -86,9 +51,7 @@ def parse_pairs(text, what):
 def collect(args):
     source = Path(args.source)
     out = Path(args.out)
-    root = Path(args.sdc_root)
     scales = parse_pairs(args.scales, "--scales")
-    keep = set(args.keep)
 
     # Check every view before the folder is touched
     print(f"handoff: checking {len(args.view)} views in {source}")
@@ -106,26 +69,19 @@ def collect(args):
     if problems:
         raise Broken(f"{len(problems)} of {len(args.view)} views missing, empty or wrong: {' '.join(problems)}")
 
-    # Flatten each mode's SDC, once per budget set for the partition
-    sdcs = {}
-    for spec in args.sdc:
-        fields = spec.split(":")
-        if len(fields) not in (2, 3) or not all(fields):
-            raise Broken(f"SDC {spec!r} is not level:mode or level:mode:set")
-        level, mode = fields[:2]
-        top_file = root / "sdc" / f"{level}_{mode}.sdc"
-        body = flatten(top_file, root, keep)
-        name = f"{level}_{mode}.sdc"
-        header = [f"# {level} {mode} mode, flattened from sdc/{level}_{mode}.sdc\n"]
-        if len(fields) == 3:
-            budget_set = fields[2]
-            if not any("budget_set" in line for line in body if not line.lstrip().startswith("#")):
-                raise Broken(f"{top_file} never reads budget_set, so set {budget_set} cannot be chosen")
-            name = f"{level}_{mode}_set{budget_set}.sdc"
-            header = [f"# {level} {mode} mode, port budget set {budget_set}, flattened from sdc/{level}_{mode}.sdc\n",
-                      f"set budget_set {budget_set}\n"]
-        sdcs[Path(level) / "sdc" / name] = header + ["\n"] + body
-    print(f"handoff: flattened {len(sdcs)} SDC files")
+    # Check each report is finished and newer than every view
+    print(f"handoff: checking {len(args.report)} reports in {source}")
+    newest = max((source / view).stat().st_mtime for view in args.view)
+    verdicts = {}
+    for report in args.report:
+        path = source / report
+        check_view(path)
+        if path.stat().st_mtime < newest:
+            raise Broken(f"{path} is older than the views, so it is not a report of this build; run it again")
+        lines = [line.strip() for line in path.read_text(errors="replace").splitlines() if line.strip()]
+        if not lines or not VERDICT.match(lines[-1]):
+            raise Broken(f"{path} ends without a verdict, so the run that wrote it did not finish")
+        verdicts[report] = lines[-1]
 
     # Write the folder afresh
     if out.resolve() in (Path.cwd().resolve(), *Path.cwd().resolve().parents) or out.resolve() == source.resolve():
@@ -137,21 +93,23 @@ def collect(args):
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source / view, target)
         print(f"handoff: copied {view}")
-    for name, lines in sdcs.items():
-        target = out / name
+    for report, verdict in verdicts.items():
+        target = out / report
         target.parent.mkdir(parents=True, exist_ok=True)
-        target.write_text("".join(lines))
-        print(f"handoff: wrote {name}")
+        shutil.copyfile(source / report, target)
+        print(f"handoff: copied {report}, which ends: {verdict}")
 
 
 def commit_of(args):
-    if args.commit:
-        commit = args.commit
-    else:
-        try:
-            commit = subprocess.run(["git", "rev-parse", "HEAD"], check=True, capture_output=True, text=True).stdout.strip()
-        except (OSError, subprocess.CalledProcessError) as error:
-            raise Broken(f"cannot read the commit of the checkout: {error}") from None
+    # Take a named commit in full, or resolve a short one in the checkout
+    if args.commit and re.fullmatch(r"[0-9a-f]{40}", args.commit):
+        return args.commit
+    name = f"{args.commit}^{{commit}}" if args.commit else "HEAD"
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--verify", name], check=True, capture_output=True, text=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        what = f"commit {args.commit!r}" if args.commit else "the commit of the checkout"
+        raise Broken(f"cannot read {what}: {error}") from None
     if not re.fullmatch(r"[0-9a-f]{40}", commit):
         raise Broken(f"{commit!r} is not a commit")
     return commit
@@ -193,11 +151,9 @@ def main():
     gather = commands.add_parser("collect")
     gather.add_argument("--from", dest="source", required=True)
     gather.add_argument("--out", required=True)
-    gather.add_argument("--sdc-root", default=".")
     gather.add_argument("--scales", required=True)
-    gather.add_argument("--keep", action="append", default=[])
     gather.add_argument("--view", action="append", required=True)
-    gather.add_argument("--sdc", action="append", required=True)
+    gather.add_argument("--report", action="append", default=[])
     listing = commands.add_parser("manifest")
     listing.add_argument("--out", required=True)
     listing.add_argument("--readme", required=True)

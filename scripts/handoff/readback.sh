@@ -14,4 +14,5 @@ if grep -E '^(Warning|Error)' "$log"; then
     echo "readback: OpenSTA warned while reading, see $log"
     exit 1
 fi
-grep '^read_sdc: pass' "$log" || { echo "readback: no verdict in $log"; exit 1; }
+grep -q '^read_sdc: pass' "$log" || { echo "readback: no verdict in $log"; exit 1; }
+grep '^read_sdc: ' "$log"
