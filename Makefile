@@ -36,10 +36,18 @@ $(OUT)/synth.v: $(OUT)/synth.sum
 
 synth: $(OUT)/synth.v
 
+# Antenna views of the cells and macros
+define antenna_view
+build/$(LEVEL)/antenna/$(notdir $(1)): $(1) scripts/antenna_lef.py
+	@mkdir -p $$(@D)
+	@python3 scripts/antenna_lef.py $$< $$@ --margin $(ANTENNA_VIEW_MARGIN)
+endef
+$(foreach f,$(CELL_LEF_SOURCE) $(MACRO_LEF_SOURCES),$(eval $(call antenna_view,$(f))))
+
 # Physical stages, each from the database of the one before
 BLOCK_VIEWS := $(foreach b,$(BLOCKS),build/$(b)/final/$(b).lef $(foreach c,$(CORNERS),build/$(b)/final/$(b)_$(c).lib))
 BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)/final.gds)
-INPUT_scan_replace := $(OUT)/synth.v $(BLOCK_VIEWS)
+INPUT_scan_replace := $(OUT)/synth.v $(BLOCK_VIEWS) $(CELL_LEF) $(MACRO_LEF)
 INPUT_floorplan := $(OUT)/scan_replace.odb $(BLOCK_VIEWS)
 INPUT_macro_place := $(OUT)/floorplan.odb
 INPUT_pin_place := $(OUT)/macro_place.odb
@@ -169,13 +177,13 @@ level_make = env $(addprefix -u ,$(ALL_LEVEL_SETTINGS)) $(MAKE) --no-print-direc
 # Whole sign-off: every level to GDS from a clean checkout, the sign-off
 # command on each, then the own checks; each step's verdict is kept and the
 # run goes on past a failing one, and fails at its end. Once both levels
-# are streamed, three strands run side by side, since none reads what
+# are streamed, four strands run side by side, since none reads what
 # another writes: the sign-off command on each level (the top's run reads
 # the partition's report), the bench's power runs and the flat IR that
 # reads their activity, and the other own checks.
 SIGNOFF_OUT := build/signoff_full
-SIGNOFF_STEPS := eq_gds top_gds eq_signoff top_signoff idle_power flat_ir eq_scan top_scan eq_four_state \
-    top_four_state outline_eq outline_top flat_timing clock_slew handoff
+SIGNOFF_STEPS := eq_gds top_gds eq_signoff top_signoff idle_power flat_ir eq_antenna top_antenna eq_scan top_scan \
+    eq_four_state top_four_state outline_eq outline_top flat_timing clock_slew handoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/verdicts.txt; start=$$(date +%s); \
 	step() { name=$$1; shift; echo "[signoff] $$name started at $$(date -u +%H:%M:%S)"; \
@@ -187,6 +195,8 @@ signoff:
 	  step top_signoff signoff run signoff/kgde_top.toml --out $(SIGNOFF_OUT)/kgde_top; } & \
 	{ step idle_power $(call level_make,kgde_top) idle_power; \
 	  step flat_ir $(call level_make,kgde_top) flat_ir; } & \
+	{ step eq_antenna $(call level_make,kgde_eq) antenna_strict; \
+	  step top_antenna $(call level_make,kgde_top) antenna_strict; } & \
 	{ step eq_scan $(call level_make,kgde_eq) scan_shift; \
 	  step top_scan $(call level_make,kgde_top) scan_shift; \
 	  step eq_four_state $(call level_make,kgde_eq) four_state; \

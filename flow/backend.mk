@@ -115,12 +115,20 @@ figures:
 # Abstract of the routed block, a session for each corner's view so that no
 # corner takes another's delays
 ABSTRACT_CORNERS := slow typ fast
+# Pins whose antenna figures are counted again from the DEF, inputs and
+# outputs of each port group
+ABSTRACT_ANTENNA_PINS := cfg_dwell[2] rx_valid rx_i[7] tx_valid est_q[13] tap_data[43] scan_in[0] scan_out[1]
+ABSTRACT_ANTENNA_CHECK = python3 scripts/layout_checks/abstract_antenna_check.py --def $(OUT)/final.def --tech-lef $(TECH_LEF) \
+    --lef $(OUT)/final/$(DESIGN).lef --pins $(foreach p,$(ABSTRACT_ANTENNA_PINS),'$(p)')
 ABSTRACT_FINAL_FILES := $(OUT)/final/$(DESIGN).lef $(foreach c,$(ABSTRACT_CORNERS),$(OUT)/final/$(DESIGN)_$(c).lib)
-$(OUT)/abstract_final.sum: $(OUT)/final.odb flow/scripts/abstract_final.tcl $(BACKEND_FILES) $(STAGE_FILES) FORCE | $(OUT)/logs
+$(OUT)/abstract_final.sum: $(OUT)/final.odb flow/scripts/abstract_final.tcl flow/scripts/abstract_antenna.py \
+    scripts/layout_checks/abstract_antenna_check.py $(BACKEND_FILES) $(STAGE_FILES) FORCE | $(OUT)/logs
 	@$(STAMP) $@ "$(SETTINGS)" $(filter-out FORCE,$^)
 
 $(ABSTRACT_FINAL_FILES) &: $(OUT)/abstract_final.sum
 	@mkdir -p $(OUT)/final
 	$(call run,abstract_final,sh -c 'for corner in $(ABSTRACT_CORNERS); do CORNERS=$$corner $(OPENROAD) flow/scripts/abstract_final.tcl || exit 1; done')
+	$(call run,abstract_antenna,env ANTENNA_SOURCES="$(CELL_LEF_SOURCE) $(MACRO_LEF_SOURCES)" openroad -python -no_splash -exit flow/scripts/abstract_antenna.py)
+	$(call run,abstract_antenna_check,$(ABSTRACT_ANTENNA_CHECK))
 
 abstract_final: $(ABSTRACT_FINAL_FILES)

@@ -5,7 +5,7 @@ LAYOUT_THREADS ?= 3
 LAYOUT_PYTHON ?= python3
 LAYOUT_OPENROAD = env THREADS=$(LAYOUT_THREADS) openroad -no_init -no_splash -exit
 
-.PHONY: clock_slew outline flat_ir flat_ir_inputs flat_ir_partition flat_ir_top flat_ir_compose netlist_of_db selftest_layout
+.PHONY: abstract_antenna_check antenna_strict clock_slew outline flat_ir flat_ir_inputs flat_ir_partition flat_ir_top flat_ir_compose netlist_of_db selftest_layout
 
 # Slow-corner views of both levels' cells and SRAMs
 LAYOUT_MACROS = $(sort $(foreach level,kgde_eq kgde_top,$(shell sed -n 's/^export MACRO_MASTERS := //p' flow/config/$(level).mk)))
@@ -176,4 +176,32 @@ selftest_layout:
 	expect pass clock_slew $$run clock_slew CLOCK_SLEW_MODES=func CLOCK_SLEW_CORNERS=slow CLOCK_SLEW_OUT=$(LAYOUT_SELFTEST_OUT)/clock_slew; \
 	expect fail clock_slew_limit $$run clock_slew CLOCK_SLEW_MODES=func CLOCK_SLEW_CORNERS=slow CLOCK_SLEW_OUT=$(LAYOUT_SELFTEST_OUT)/clock_slew_limit \
 	    CLOCK_SLEW_SDC_func=$(LAYOUT_SELFTEST_OUT)/kgde_top_func.sdc; \
+	eq="$(MAKE) --no-print-directory LEVEL=kgde_eq"; \
+	expect pass abstract_antenna $$eq abstract_antenna_check; \
+	expect fail abstract_antenna_wire $$eq abstract_antenna_check ABSTRACT_ANTENNA_SPOIL=--spoil; \
 	echo "selftest_layout: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Abstract antenna figures counted again from the DEF
+abstract_antenna_check:
+	@$(ABSTRACT_ANTENNA_CHECK) $(ABSTRACT_ANTENNA_SPOIL)
+
+# Stricter antenna deck: the kit's deck, with a gate's metal on each layer
+# excused only where that layer already joins a diffusion. The kit's own
+# deck excuses every layer once any layer joins one, so it passes a gate
+# whose driver only a higher metal reaches.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_STRICT_GDS ?= build/$(LEVEL)/final.gds
+ANTENNA_STRICT_OUT ?= $(LAYOUT_OUT)/antenna_strict/$(LEVEL)
+ANTENNA_STRICT_THREADS ?= 4
+antenna_strict:
+	@mkdir -p $(ANTENNA_STRICT_OUT)
+	@rm -f $(ANTENNA_STRICT_OUT)/antenna.lyrdb $(ANTENNA_STRICT_OUT)/antenna.log
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(ANTENNA_STRICT_OUT)/strict.drc
+	@echo "[$(LEVEL)] stricter antenna deck on $(ANTENNA_STRICT_GDS)"
+	@klayout -b -r $(ANTENNA_STRICT_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_STRICT_GDS)) -rd topcell=$(DESIGN) \
+	    -rd report=$(abspath $(ANTENNA_STRICT_OUT))/antenna.lyrdb -rd threads=$(ANTENNA_STRICT_THREADS) \
+	    > $(ANTENNA_STRICT_OUT)/antenna.log 2>&1; \
+	status=$$?; python3 scripts/layout_checks/antenna_strict.py --deck $(ANTENNA_STRICT_OUT)/strict.drc \
+	    --log $(ANTENNA_STRICT_OUT)/antenna.log --report $(ANTENNA_STRICT_OUT)/antenna.lyrdb --status $$status \
+	    > $(ANTENNA_STRICT_OUT)/summary.txt; status=$$?; cat $(ANTENNA_STRICT_OUT)/summary.txt; exit $$status

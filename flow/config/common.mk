@@ -4,8 +4,13 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_LEF_SOURCE := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export CELL_LEF := build/$(LEVEL)/antenna/$(notdir $(CELL_LEF_SOURCE))
 export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+# The flow reads the cells and macros through copies whose gate areas carry
+# the ratio of each view's own metal, which OpenROAD's antenna checker leaves
+# out, and a margin for the drawn shapes beyond its wire model
+ANTENNA_VIEW_MARGIN := 2
 export RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
 # Wire capacitance at each corner over the extraction rules' nominal, as
 # sign-off extracts (max at slow, min at fast)

@@ -14,8 +14,8 @@ export SDC_SHARED := sdc/kgde_eq.sdc
 
 # Macros
 export MACRO_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist
-MACRO_VIEWS := $(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
-export MACRO_LEF := $(MACRO_VIEWS)
+MACRO_LEF_SOURCES := $(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export MACRO_LEF := $(foreach f,$(MACRO_LEF_SOURCES),build/$(LEVEL)/antenna/$(notdir $(f)))
 export MACRO_LIBERTY := $(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_slow).lib)
 
 # Floorplan: cells and macros over the core, width over height

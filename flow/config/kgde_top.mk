@@ -12,7 +12,8 @@ export SDC_SHARED := sdc/kgde_top.sdc
 
 # Macros
 export MACRO_MASTERS := RM_IHPSG13_1P_256x32_c2_bm_bist
-export MACRO_LEF := $(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lef/$(m).lef) $(foreach b,$(BLOCKS),build/$(b)/final/$(b).lef)
+MACRO_LEF_SOURCES := $(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lef/$(m).lef) $(foreach b,$(BLOCKS),build/$(b)/final/$(b).lef)
+export MACRO_LEF := $(foreach f,$(MACRO_LEF_SOURCES),build/$(LEVEL)/antenna/$(notdir $(f)))
 # The partition's SRAM is read too, only so that the black box's RTL resolves
 export MACRO_LIBERTY := $(foreach m,$(MACRO_MASTERS) RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_slow).lib)
 

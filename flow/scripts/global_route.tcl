@@ -7,9 +7,9 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
 # Put a diode beside each input port's first gate, named without brackets,
-# which the extracted parasitics would escape and timing then miss. The abstract carries no
-# antenna figures, so the top's wire into the pin is charged to that gate
-# unseen; the diode keeps it safe in the top's GDS.
+# which the extracted parasitics would escape and timing then miss. The
+# level's own check never sees the wire that the top brings to the pin; the
+# abstract passes the diode's area on to the top's check.
 set diode [[ord::get_db] findMaster $::env(DIODE_CELL)]
 set diodes 0
 foreach bterm [$block getBTerms] {
@@ -24,10 +24,6 @@ foreach bterm [$block getBTerms] {
     incr diodes
 }
 puts "port diodes $diodes"
-if {$::env(BLOCKS) ne ""} {
-    source flow/scripts/block_diodes.tcl
-    place_block_diodes $diode
-}
 detailed_placement
 global_connect
 
@@ -62,6 +58,19 @@ repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio
 check_placement -verbose
 global_connect
 check_antennas -report_file $out/reports/antennas_global_route.rpt
+
+# Count the repair's diodes on nets that reach a partition pin
+set block_nets 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(DIODE_CELL)} continue
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] in $::env(BLOCKS)} {
+            incr block_nets
+            break
+        }
+    }
+}
+puts "diodes on partition nets $block_nets"
 
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,127 @@
+# Antenna figures of the abstract
+import os
+import re
+import sys
+
+import odb
+
+design = os.environ["DESIGN"]
+out = os.environ["OUT"]
+lef_path = f"{out}/final/{design}.lef"
+
+# Read the kit's own gate and diffusion areas, since the database holds
+# the flow's antenna views, whose gate areas carry a charge
+kit = {}
+for path in os.environ["ANTENNA_SOURCES"].split():
+    macro = pin = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["PIN"]:
+                pin = kit.setdefault((macro, words[1]), {"gate": 0.0, "diff": 0.0})
+            elif words[:1] == ["END"] and pin is not None and len(words) == 2 and (macro, words[1]) in kit:
+                pin = None
+            elif pin is not None and words[:1] == ["ANTENNAGATEAREA"]:
+                pin["gate"] += float(words[1])
+            elif pin is not None and words[:1] == ["ANTENNADIFFAREA"]:
+                pin["diff"] += float(words[1])
+
+db = odb.dbDatabase.create()
+odb.read_db(db, f"{out}/final.odb")
+block = db.getChip().getBlock()
+units = block.getDbUnitsPerMicron()
+
+
+def net_areas(net):
+    metal = {}
+    cut = {}
+    wire = net.getWire()
+    if wire is None:
+        return metal, cut
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if not item.isVia():
+                name = item.getTechLayer().getName()
+                metal[name] = metal.get(name, 0.0) + item.getDX() * item.getDY() / units**2
+                continue
+            via = item.getTechVia() or item.getVia()
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer is None:
+                    continue
+                areas = cut if layer.getType() == "CUT" else metal
+                areas[layer.getName()] = areas.get(layer.getName(), 0.0) + box.getDX() * box.getDY() / units**2
+    return metal, cut
+
+
+# Read the router's patches from the DEF, since the wire walk skips them
+with open(f"{out}/final.def") as handle:
+    nets = handle.read().split("\nNETS ", 1)[1]
+patches = {}
+for entry in re.finditer(r"^    - \S+ \( PIN (\S+) \).*?;$", nets, re.S | re.M):
+    for layer, *corners in re.findall(r"NEW (\S+) \( \S+ \S+ \) RECT \( (\S+) (\S+) (\S+) (\S+) \)", entry.group(0)):
+        x0, y0, x1, y1 = (int(corner) for corner in corners)
+        areas = patches.setdefault(entry.group(1), {})
+        areas[layer] = areas.get(layer, 0.0) + (x1 - x0) * (y1 - y0) / units**2
+
+# Count each signal pin's gates, diffusion and wires inside
+figures = {}
+for bterm in block.getBTerms():
+    if bterm.getSigType() not in ("SIGNAL", "CLOCK"):
+        continue
+    net = bterm.getNet()
+    gate = diff = 0.0
+    for iterm in net.getITerms():
+        key = (iterm.getInst().getMaster().getName(), iterm.getMTerm().getName())
+        if key not in kit:
+            sys.exit(f"abstract_antenna: {key[0]}/{key[1]} is in no kit LEF")
+        if iterm.isInputSignal():
+            gate += kit[key]["gate"]
+        diff += kit[key]["diff"]
+    metal, cut = net_areas(net)
+    for layer, area in patches.get(bterm.getName(), {}).items():
+        metal[layer] = metal.get(layer, 0.0) + area
+    if not metal and net.getITermCount():
+        sys.exit(f"abstract_antenna: {bterm.getName()} has loads but no routed wire")
+    figures[bterm.getName()] = (gate, diff, metal, cut)
+
+# Write them into each pin, ahead of its port
+with open(lef_path) as handle:
+    text = handle.read()
+written = 0
+
+
+def add_figures(match):
+    global written
+    head, name, port = match.group(1), match.group(2), match.group(3)
+    if name not in figures:
+        return match.group(0)
+    gate, diff, metal, cut = figures[name]
+    layer = re.search(r"LAYER (\S+) ;", port).group(1)
+    lines = [f"    ANTENNAPARTIALMETALAREA {area:.4f} LAYER {metal_layer} ;" for metal_layer, area in sorted(metal.items())]
+    lines += [f"    ANTENNAPARTIALCUTAREA {area:.4f} LAYER {cut_layer} ;" for cut_layer, area in sorted(cut.items())]
+    if diff > 0:
+        lines.append(f"    ANTENNADIFFAREA {diff:.4f} LAYER {layer} ;")
+    if gate > 0:
+        lines.append("    ANTENNAMODEL OXIDE1 ;")
+        lines.append(f"      ANTENNAGATEAREA {gate:.4f} LAYER {layer} ;")
+        if diff == 0:
+            lines.append(f"      ANTENNAMAXAREACAR {sum(metal.values()) / gate:.4f} LAYER {layer} ;")
+    written += 1
+    return head + "\n".join(lines) + "\n" + port
+
+
+pattern = re.compile(r"(?<=\n)(  PIN (\S+)\n(?:    (?:DIRECTION|USE) [^\n]*\n)+)(    PORT\n.*?\n  END \2\n)", re.S)
+text = pattern.sub(add_figures, text)
+if written != len(figures):
+    sys.exit(f"abstract_antenna: figures written for {written} of {len(figures)} signal pins")
+with open(lef_path, "w") as handle:
+    handle.write(text)
+print(f"abstract_antenna: {lef_path}: figures for {written} signal pins")
