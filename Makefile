@@ -158,6 +158,7 @@ ci:
 	signoff run signoff/kgde_top.toml --early build/kgde_top/synth.v --out $(SIGNOFF_CI)/kgde_top.early
 	$(MAKE) --no-print-directory LEVEL=kgde_eq check CHECK_STAGE=detail_place
 	$(MAKE) --no-print-directory LEVEL=kgde_eq selftest CHECK_STAGE=detail_place
+	$(MAKE) --no-print-directory held_proof
 
 # Stages after placement
 include flow/backend.mk
@@ -167,6 +168,7 @@ include flow/checks_sim.mk
 include flow/checks_layout.mk
 include flow/checks_flat.mk
 include flow/handoff.mk
+include flow/checks_formal.mk
 
 # Run make on one level with both levels' settings cleared from the
 # environment: a level's configuration leaves some of the other's unset,
