@@ -68,3 +68,8 @@ export CTS_ARGUMENTS := -balance_levels
 
 # Repair: a buffer at each SRAM read pin
 export SRAM_READ_BUFFER := sg13g2_buf_4
+# The ECO repairs slew and load 20% inside their limits, as the top's does:
+# an SRAM write pin that repair had met by the estimates came out at
+# 0.62 ns against 0.60 once routed, and three more rounds left it there
+export ECO_SLEW_MARGIN := 20
+export ECO_CAP_MARGIN := 20
