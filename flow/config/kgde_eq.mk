@@ -68,8 +68,10 @@ export CTS_ARGUMENTS := -balance_levels
 
 # Repair: a buffer at each SRAM read pin
 export SRAM_READ_BUFFER := sg13g2_buf_4
-# The ECO repairs slew and load 20% inside their limits, as the top's does:
-# an SRAM write pin that repair had met by the estimates came out at
-# 0.62 ns against 0.60 once routed, and three more rounds left it there
-export ECO_SLEW_MARGIN := 20
-export ECO_CAP_MARGIN := 20
+# The ECO buffers each SRAM input over 0.55 ns at the middle of its wire.
+# An SRAM write pin that repair had met by the estimates came out at 0.62 ns
+# against 0.60 once routed, and three more rounds left it there. Repair 20%
+# inside the limits, as at the top, left another such pin at 0.61 ns and
+# cost 0.14 ns of setup.
+export ECO_MACRO_PIN_SLEW := 0.55
+export ECO_MACRO_PIN_BUFFER := sg13g2_buf_4

@@ -254,6 +254,38 @@ if {[info exists ::env(ECO_PORT_SLEW)]} {
 }
 puts "port buffers $port_buffers"
 
+# Halve the wire to each macro input whose slew stands within the margin
+# of its limit (ECO_MACRO_PIN_SLEW, ns) in the same way: SRAM write pins
+# driven from 70 um by a weak gate came out at 0.62 ns against 0.60 once
+# routed, and repair_design, even 20% inside the limits, left them there
+set macro_buffers 0
+if {[info exists ::env(ECO_MACRO_PIN_SLEW)]} {
+    set slow_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]] {
+            if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+            if {[get_property $pin slew_max] > $::env(ECO_MACRO_PIN_SLEW)} {
+                lappend slow_pins $pin
+            }
+        }
+    }
+    foreach pin $slow_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set output [[$iterm getNet] getFirstOutput]
+        if {$output eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set driver_box [[$output getInst] getBBox]
+        set x [expr {($pin_x + ([$driver_box xMin] + [$driver_box xMax]) / 2.0) / 2.0 / $dbu}]
+        set y [expr {($pin_y + ([$driver_box yMin] + [$driver_box yMax]) / 2.0) / 2.0 / $dbu}]
+        puts [format "macro pin %s (%.3f ns) buffered at %.1f %.1f um" [get_full_name $pin] [get_property $pin slew_max] $x $y]
+        insert_buffer -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -load_pins $pin -location [list $x $y] \
+            -buffer_name macro_buffer_eco${round}_${macro_buffers}_ -net_name macro_net_eco${round}_$macro_buffers
+        incr macro_buffers
+    }
+}
+puts "macro pin buffers $macro_buffers"
+
 # Buffer the slowest input on each path that still misses setup, beside
 # its driver: later rounds may not buffer in repair_timing, and a long
 # last wire from a weak gate cost a path 0.59 ns of delay and 0.51 ns of
