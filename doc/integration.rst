@@ -52,6 +52,41 @@ the top's grid east of the die centre, at (1637.5, 982.8) and
 (1625.5, 963.9) um; the worst point inside a partition was 0.73% (VDD,
 ``u_eq0``).
 
+Antenna figures
+---------------
+
+The partition's LEF abstract carries antenna figures for every signal pin,
+so that the chip's antenna check can judge the wires it brings to a
+partition pin. They are counted from the routed partition:
+
+=============================  ===================================================
+Statement                      What it counts
+=============================  ===================================================
+``ANTENNAGATEAREA``            gate area of the cells and SRAM pins that an input
+                               reaches inside, from the kit's LEFs
+``ANTENNADIFFAREA``            diffusion on the pin's net inside: the driver of an
+                               output, the diode beside each input's first gate
+``ANTENNAPARTIALMETALAREA``    the inside wire's metal by layer, vias and router
+                               patches included
+``ANTENNAPARTIALCUTAREA``      the inside wire's cuts by layer
+=============================  ===================================================
+
+Every input has a diode inside (``port_diode_*``), so every pin of the
+partition carries diffusion, and a gate outside the partition that a
+partition output drives is protected once your wire reaches the pin. The
+figures of eight pins are counted a second time from the routed DEF when
+the abstract is written, and must agree within 2%.
+
+The kit's SRAM LEFs state each input's own antenna ratio inside the macro
+(``ANTENNAMAXAREACAR``, up to 82.4 on the dual-port macro), which
+OpenROAD's checker ignores. The flow reads every cell and macro LEF through
+a copy whose gate areas are scaled so that the checker counts that ratio,
+and the Metal1 of a cell's own pin, with a margin of 4 of the limit of 200
+(``scripts/antenna_lef.py``). If your flow uses the same checker, do the
+same with the SRAMs you place. ``make antenna_strict`` runs a stricter copy
+of the kit's antenna deck, in which a layer's metal is excused only where
+that layer already joins a diffusion.
+
 Clocks
 ------
 
