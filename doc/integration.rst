@@ -72,10 +72,15 @@ Statement                      What it counts
 =============================  ===================================================
 
 Every input has a diode inside (``port_diode_*``), so every pin of the
-partition carries diffusion, and a gate outside the partition that a
-partition output drives is protected once your wire reaches the pin. The
-figures of eight pins are counted a second time from the routed DEF when
-the abstract is written, and must agree within 2%.
+partition states a diffusion area. Inside, that diode may be joined to
+the pin only through a layer above the pin's own, and a checker that
+counts the stated diffusion at every layer then passes wires that the
+kit's stricter deck does not: without a diode beside each input on the
+top's side, the stricter deck found 17 partition gates above 200 in the
+candidate top (``runs/release_3.rst``). Put a diode beside each partition
+input that your wire reaches over a long run. The figures of eight pins
+are counted a second time from the routed DEF when the abstract is
+written, and must agree within 2%.
 
 The kit's SRAM LEFs state each input's own antenna ratio inside the macro
 (``ANTENNAMAXAREACAR``, up to 82.4 on the dual-port macro), which

@@ -190,3 +190,39 @@ named in the first column.
      - 0
      - 0 (sign-off drc, both levels)
      - 353,471 and 388,463
+   * - ``antenna_trace.rst``
+     - both
+     - stricter antenna deck's six gates of release 1.0 traced to their nets
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - see record
+   * - ``held_proof.rst``
+     - kgde_top
+     - k-induction proof of the fit queue's holding slot
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+   * - ``floorplan_check_final.rst``
+     - both
+     - floorplan and scan check on the release 1.0 build's routed databases
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - see record
+   * - ``release_3.rst``
+     - both
+     - ``make signoff`` from a clean checkout of e0c6223, stopped after the top's GDS
+     - partition +0.046 (sign-off), top +0.107 (flow and sign-off)
+     - 0.000
+     - partition +0.061, top +0.051; flat -0.026 (fast)
+     - 0
+     - partition 0 (sign-off drc); top not run
+     - 352,108 and 382,971

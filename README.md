@@ -18,21 +18,24 @@ and the review of the plan in `doc/design_review.rst`.
 
 ## Status
 
-Signed off. **Release 1.0** is commit 6ac38f5 (release note:
+**Release 1.0**, commit 6ac38f5, is signed off (release note:
 `doc/release_1.0.rst`). One `make signoff` run on a fresh clone of that
 commit, with an empty `build/`, gave SIGNOFF PASS at both levels,
 `kgde_eq` (30 checks) and `kgde_top` (31 checks), and every own check of
-the project passed: flat timing in every mode and corner with the second
-budget set, flat IR, idle power, scan shift, the four-state run, clock-pin
-slew, outline and the hand-off (`runs/release_2.rst`). `signoff run
---release` on that build then passed at both levels, and so did the
-floorplan and scan check, with its TopMetal2 spacing item, on the build's
-placed levels. Later commits change only records and documents.
+the project passed (`runs/release_2.rst`). The table below gives that
+run's figures.
+
+The commits since then prepare release 1.1, which is not yet marked. They
+change the antenna repair, the partition's abstract, the top's diodes,
+the partition's ECO, the hand-off constraints, the crossing list, the
+floorplan check, and add a proof of the fit queue's holding slot. The RTL
+is unchanged. The candidate run of e0c6223 (`runs/release_3.rst`) passed
+the partition's whole sign-off with no gate above 200 in the stricter
+antenna deck, but the top's merged GDS has 17 such gates and flat timing
+misses hold at fast, so this state is not signed off.
 
 The RTL was frozen at 4c10554 and changed once after it, for idle power
 (`runs/idle_gating.rst`). Every figure below names the run that gave it.
-`release_2` is the release run. The partition it built is byte for byte
-that of `eq_route_5` and `release_1`, and its top that of `top_route_4`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -65,17 +68,19 @@ sign the design off. The project writes no copy of its checks.
 
 The test command is `make ci`. `.ci/run` installs what the project's own
 scripts need and calls it on a clean checkout. A run from a clean clone of
-commit 475dcb1 with an empty home folder passed every step in 15 minutes
-56 seconds on 15 cores.
+commit e0c6223 with an empty home folder passed every step in 15 minutes
+35 seconds on 15 cores, beside other runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks of both levels, the partition through detailed placement with its guards, `signoff run --early` on both levels, the floorplan and scan check and the guards' self-test |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks of both levels, the partition through detailed placement with its guards, `signoff run --early` on both levels, the floorplan and scan check and the guards' self-test, and the proof of the fit queue's holding slot |
 | `make gds abstract_final LEVEL=kgde_eq` | the partition from synthesis to GDS, with its routed abstract (LEF, and Liberty at slow, typical and fast, each from a session of its own) |
 | `make gds LEVEL=kgde_top` | the top to GDS on the partition's routed views, which it builds first (`BLOCK_REBUILD=no` takes them as they are) |
-| `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks and the hand-off; every step's verdict goes to `build/signoff_full/verdicts.txt` |
-| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, the SDC of each mode (the partition's in both budget sets), with a manifest; `HANDOFF_BUILD=no` packs the views as built, and `make handoff_selftest` shows it fails on spoiled views |
-| `make check LEVEL=...` | the floorplan and scan check on a placed level |
+| `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks, the stricter antenna deck on both levels and the hand-off; every step's verdict goes to `build/signoff_full/verdicts.txt` |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF with antenna figures, Liberty at three corners, netlists, SPEF at three corners, flat SDCs of each mode (the partition's in both budget sets) read back from the folder alone, the flat timing and flat IR reports, with a manifest; `HANDOFF_BUILD=no` packs the views as built, and `make handoff_selftest` shows it fails on spoiled views |
+| `make antenna_strict LEVEL=...` | the stricter copy of the kit's antenna deck, built at run time, on the level's GDS; fails on any marker or on a deck that did not reach its last rule |
+| `make held_proof` | k-induction proof that the fit queue's holding slot is never set at `CORRELATORS` = 1, and the same proof failing on a spoiled copy |
+| `make check LEVEL=...` | the floorplan and scan check on a placed or routed level |
 | `make scan_shift LEVEL=...` | traces every scan chain of the final netlist and shifts patterns through each in Icarus |
 | `make four_state LEVEL=...` | four-state Icarus run of the RTL and the final netlist: no control output is unknown after reset |
 | `make outline LEVEL=...` | outline, utilization and (top) channel widths, failing above 40 um |
@@ -83,7 +88,7 @@ commit 475dcb1 with an empty home folder passed every step in 15 minutes
 | `make flat_ir` | static IR drop across both levels, against 3% per rail |
 | `make clock_slew LEVEL=kgde_top` | slew at every clock pin of the partitions under the top's tree, in every mode and corner |
 | `make idle_power` | idle over workload standard-cell power, from the bench's runs on the final netlists |
-| `make selftest`, `selftest_sim`, `selftest_layout`, `selftest_flat` | each own check run on a spoiled input, where it must fail |
+| `make selftest`, `selftest_sim`, `selftest_layout`, `selftest_flat` | each own check run on a spoiled input, where it must fail (`selftest_layout` includes the abstract's antenna figures against a DEF with a wire left out) |
 | `python3 scripts/rebudget/derive.py derive ...` | the second port budget set and its table, from `runs/rebudget/inputs.csv` |
 | `python3 model/test_model.py` | the reference model's own checks |
 
@@ -100,28 +105,54 @@ with 0.1 ns from clock to Q (Icarus) or with their delayed wires driven
 
 ## Open items
 
-Nothing that the specification or `signoff` asks for is open, and
-`signoff/pending` is empty. These weaknesses stay listed:
+Release 1.0 stays the signed-off release: nothing that the specification
+or `signoff` asks for is open in it. The commits since then are not yet
+signed off, and these items are open or listed:
 
-* Mutant survivors that the bars allow are listed in `runs/bench_2.rst` and
-  `runs/bench_3.rst`: six in the partition. The top's draw has one more,
-  `u_arbiter.held[0]` stuck at 0 (`runs/release_1.rst`,
-  `runs/release_2.rst`). It is the fit queue's holding slot. By a reading
-  of the RTL, not by a proof, `CORRELATORS` = 1 never sets it: each dwell
-  queues at most one bin per port, and a dwell starts only when none of its
-  ports has a full queue. No test reaches it, and none was added.
-* The stricter copy of the kit's antenna deck (from `signoff help
-  closing`), which neither `signoff` nor the project's checks run, flags six
-  gates of the release top's GDS at ratios of 200.2 to 246.9 against 200.
-  Four are on the top's estimate store inputs. The worst, at 246.9 on an
-  input of `g_store[1]`, is above the 220 that the guide lets stand. No
-  diodes were added for them (`runs/release_2.rst`).
+* Release 1.1 is not marked. Its candidate run (`runs/release_3.rst`)
+  passed the partition's whole sign-off and the stricter antenna deck on
+  it, and the top's antenna, electrical, slack and routing checks. Two own
+  checks fail, listed in `signoff/pending`:
+  * The stricter antenna deck finds 17 gates above 200 (worst 836.2) in
+    the top's merged GDS, all inside the partitions near their
+    spine-facing pins. The top no longer puts a diode beside each
+    partition input. The likely reason, not shown net by net: the flow's
+    checker counts the abstract's input diffusion at every layer, and the
+    deck only from the layer where the partition's own wire joins it.
+  * Flat timing misses hold at fast by 0.026 ns on three top `rx` input
+    paths. The partitions' registers now stand 0.15 to 0.46 ns before the
+    top's at slow (0.17 to 0.31 in release 1.0).
+
+  The top's figures in `runs/signoff.csv` are still release 1.0's, so its
+  `record` check fails until a top without those misses is built and
+  recorded. The partition's figures are those of the candidate run.
+* The ECO counts an antenna diode as a fanout load, as OpenSTA does, while
+  `signoff` counts it as capacitance only. On the candidate's top it kept
+  round 2 of 4 with one "electrical miss" of its own count: 5 diodes on a
+  6-flop leaf of the register tree (`clknet_3_2_2_clk_regs`). `signoff`'s
+  electrical check passes it.
+* The partition's floorplan check on its final database reads 58.5% of
+  the core in cells against the placement limit of 58% (52% plus 6 points
+  of repair): the tree, the ECO's buffers and the diodes add area after
+  placement. The check is written for a placed level, where it passes
+  (`runs/floorplan_check_final.rst`).
+* Mutant survivors that the bars allow are listed in `runs/bench_2.rst`
+  and `runs/bench_3.rst`: six in the partition. The top's draw has one
+  more, `u_arbiter.held[0]` stuck at 0. `make held_proof` proves by
+  k-induction that no `held` bit is ever set at `CORRELATORS` = 1, so no
+  test can tell that mutant from the design (`runs/held_proof.rst`). The
+  proof is on the RTL, with the blocks that drive no queue as free black
+  boxes, and its checker copies the sweep's state codes.
 * The floorplan check's 40 um channel rule runs in `make selftest
   LEVEL=kgde_top`, not in CI, since the top's floorplan needs the routed
   partition's abstract.
-* `signoff` notes what it left out of the release run: the top's antenna
-  check has no antenna values for the partition's inputs, the equivalence
-  and RTL checks compare with `scan_en` and `scan_mode` at 0, 112 of the
+* The hand-off's readback compares constraints only, at the slow corner's
+  Liberty, which the hand-off does not carry (`doc/integration.rst`,
+  Hand-off constraints).
+* `signoff` notes what it left out of the release run: the equivalence and
+  RTL checks compare with `scan_en` and `scan_mode` at 0, 112 of the
   partition's 6,421 RTL compare points rest on random cycles rather than a
   proof, DRC leaves density out, and activity comes from runs without cell
-  delays (`runs/release_2.rst`).
+  delays (`runs/release_2.rst`). In release 1.0 the top's antenna check also
+  had no antenna values for the partition's inputs; the abstract now
+  carries them.
