@@ -127,7 +127,7 @@ script:
 
 # Show that each own check fails on a spoiled input
 GUARDS := constraint unconstrained macro supply
-BREAKS := pin orientation keepout chain layer utilization $(if $(BLOCKS),store aspect channel partition)
+BREAKS := pin orientation keepout chain layer utilization $(if $(BLOCKS),store aspect channel partition) $(if $(filter $(STAGES),$(CHECK_STAGE)),crowding,outline)
 selftest: $(OUT)/$(CHECK_STAGE).odb
 	@passed=0; failed=0; \
 	for guard in $(GUARDS); do \

@@ -1,7 +1,7 @@
 # Floorplan, placement and scan check
-# Holds a placed database and the level's flow settings to the plan in the
-# specification. CHECK_DB names the database; CHECK_BREAK spoils one item of
-# it in memory first, to show that the check for that item fails.
+# Holds a placed or routed database and the level's flow settings to the
+# plan in the specification. CHECK_DB names the database; CHECK_BREAK spoils
+# one item of it in memory first, to show that the check for that item fails.
 
 source flow/scripts/common.tcl
 read_libraries
@@ -16,6 +16,14 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
+proc corners {rect} {
+    return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+proc in_um {values} {
+    return [lmap value $values {format %.2f [um $value]}]
+}
+
 proc verdict {item ok detail} {
     if {$ok} {
         incr ::passes
@@ -25,6 +33,36 @@ proc verdict {item ok detail} {
         puts "FAIL  $item: $detail"
     }
 }
+
+# Stage of the database, from its file name
+# Stages after detail_place add the clock tree, hold cells, repairs and
+# diodes. On their databases the utilization is reported, not judged, and
+# the die and core must be exactly those of the floorplan stage instead.
+set stage [file rootname [file tail $::env(CHECK_DB)]]
+set stage_family [regsub {^eco_[0-9]+$} $stage eco]
+set placement_stages {scan_replace floorplan macro_place pin_place pdn global_place scan_stitch repair_design repair_timing detail_place}
+set later_stages {cts post_cts global_route detail_route eco fill final}
+set routed_stages {detail_route eco fill final}
+set routed_nets 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        incr routed_nets
+    }
+}
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne $stage} {
+    puts "FAIL  stage: CHECK_STAGE is $::env(CHECK_STAGE), the database is $stage"
+    exit 1
+}
+if {$stage_family ni $placement_stages && $stage_family ni $later_stages} {
+    puts "FAIL  stage: no flow stage writes $stage.odb"
+    exit 1
+}
+if {($stage_family in $routed_stages) != ($routed_nets > 0)} {
+    puts "FAIL  stage: $stage database with $routed_nets routed nets"
+    exit 1
+}
+set placed [expr {$stage_family in $placement_stages}]
+puts "database of stage $stage, [expr {$placed ? {placed} : {after placement}}], $routed_nets nets routed"
 
 # Plan from the specification
 set plan(kgde_eq,aspect) 1.6
@@ -128,6 +166,27 @@ if {[info exists ::env(CHECK_BREAK)]} {
         utilization {
             set env(UTILIZATION) 0.40
         }
+        crowding {
+            if {!$placed} {
+                error "crowding spoils a placed database only"
+            }
+            set core [$block getCoreArea]
+            set master [[ord::get_db] findMaster $::env(HOLD_DELAY_CELL)]
+            set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+            set count [expr {int(0.08 * [um [$core dx]] * [um [$core dy]] / $cell_area) + 1}]
+            puts "adding $count cells of [$master getName], 8 points of the core"
+            for {set index 0} {$index < $count} {incr index} {
+                odb::dbInst_create $block $master crowding_$index
+            }
+        }
+        outline {
+            if {$placed} {
+                error "outline spoils a database after placement only"
+            }
+            set core [$block getCoreArea]
+            set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+            $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] - $site_width}] [$core yMax]]
+        }
         default {
             error "nothing to spoil by $::env(CHECK_BREAK)"
         }
@@ -159,11 +218,65 @@ set ratio [expr {$die_width / $die_height}]
 if {$level eq "kgde_eq"} {
     verdict aspect [expr {abs($ratio - $plan(kgde_eq,aspect)) < 0.01}] [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $ratio]
     verdict "utilization setting" [expr {$::env(UTILIZATION) == $plan(kgde_eq,utilization)}] "$::env(UTILIZATION)"
-    verdict utilization [expr {$utilization >= $plan(kgde_eq,utilization) - 0.005 && $utilization <= $plan(kgde_eq,utilization) + 0.06}] \
-        [format "%.1f%% of the core, cells and macros, with placement's repairs" [expr {100 * $utilization}]]
+    if {$placed} {
+        verdict utilization [expr {$utilization >= $plan(kgde_eq,utilization) - 0.005 && $utilization <= $plan(kgde_eq,utilization) + 0.06}] \
+            [format "%.1f%% of the core, cells and macros, with placement's repairs" [expr {100 * $utilization}]]
+    }
 } else {
     verdict aspect [expr {$ratio <= $plan(kgde_top,aspect_limit) && 1.0 / $ratio <= $plan(kgde_top,aspect_limit)}] [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $ratio]
     verdict "utilization setting" [expr {$::env(UTILIZATION) == $plan(kgde_top,utilization)}] "$::env(UTILIZATION)"
+}
+
+# Hold the outline to the floorplan's after placement
+if {!$placed} {
+    set frozen_file [file join [file dirname $::env(CHECK_DB)] floorplan.odb]
+    if {[file exists $frozen_file]} {
+        set frozen [odb::dbDatabase_create]
+        odb::read_db $frozen $frozen_file
+        set frozen_block [[$frozen getChip] getBlock]
+        set frozen_die [corners [$frozen_block getDieArea]]
+        set frozen_core [corners [$frozen_block getCoreArea]]
+        odb::dbDatabase_destroy $frozen
+        set same [expr {[corners $die] eq $frozen_die && [corners $core] eq $frozen_core}]
+        set detail "die [in_um [corners $die]], core [in_um [corners $core]] um"
+        if {$same} {
+            append detail ", as in $frozen_file"
+        } else {
+            append detail ", not the floorplan's die [in_um $frozen_die], core [in_um $frozen_core] um"
+        }
+        verdict outline $same $detail
+    } else {
+        verdict outline 0 "no floorplan database $frozen_file to compare with"
+    }
+
+    # Split the area by what added it
+    set parts {clock 0.0 hold 0.0 repair 0.0 diodes 0.0 rest 0.0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set type [$master getType]
+        if {$type eq "CORE_SPACER"} continue
+        set name [$inst getName]
+        set cell [$master getName]
+        if {$type eq "CORE_ANTENNACELL"} {
+            set part diodes
+        } elseif {[string match sg13g2_dlygate* $cell] || [regexp {^hold(_delay_)?[0-9]+$} $name]} {
+            set part hold
+        } elseif {[regexp {^(clkbuf_|delaybuf_|clock_pin_buffer_|clock_trim_|clkload[0-9])} $name]} {
+            set part clock
+        } elseif {[string match sg13g2_buf_* $cell]} {
+            set part repair
+        } else {
+            set part rest
+        }
+        dict set parts $part [expr {[dict get $parts $part] + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set shares {}
+    foreach {part label} {clock "clock tree" hold "hold delay cells" repair "repair buffers" diodes "antenna diodes" rest "the rest"} {
+        set area [dict get $parts $part]
+        lappend shares [format "%s %.0f um2 (%.1f)" $label $area [expr {100 * $area / $core_area}]]
+    }
+    verdict utilization 1 [format "%.1f%% of the core, not judged after placement, in points: %s" [expr {100 * $utilization}] [join $shares ", "]]
 }
 
 # Macro orientations and arrangement
