@@ -178,35 +178,40 @@ level_make = env $(addprefix -u ,$(ALL_LEVEL_SETTINGS)) $(MAKE) --no-print-direc
 
 # Whole sign-off: every level to GDS from a clean checkout, the sign-off
 # command on each, then the own checks; each step's verdict is kept and the
-# run goes on past a failing one, and fails at its end. Once both levels
-# are streamed, four strands run side by side, since none reads what
-# another writes: the sign-off command on each level (the top's run reads
-# the partition's report), the bench's power runs and the flat IR that
-# reads their activity, and the other own checks.
+# run goes on past a failing one, and fails at its end. The partition's
+# checks run beside the top's build, and once the top is streamed four
+# strands run side by side, since none reads what another writes: the
+# sign-off command on the top (which reads the partition's report, so it
+# waits for the partition's strand), the bench's power runs and the flat IR
+# that reads their activity, the stricter antenna deck, and the other own
+# checks. The top's steps take the partition as eq_gds built it.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_STEPS := eq_gds top_gds eq_signoff top_signoff idle_power flat_ir eq_antenna top_antenna eq_scan top_scan \
     eq_four_state top_four_state outline_eq outline_top flat_timing clock_slew handoff
+top_make = $(call level_make,kgde_top) BLOCK_REBUILD=no
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/verdicts.txt; start=$$(date +%s); \
 	step() { name=$$1; shift; echo "[signoff] $$name started at $$(date -u +%H:%M:%S)"; \
 		if "$$@" > $(SIGNOFF_OUT)/$$name.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
 		echo "$$verdict $$name $$(tail -1 $(SIGNOFF_OUT)/$$name.log | cut -c1-120)" | tee -a $(SIGNOFF_OUT)/verdicts.txt; }; \
 	step eq_gds $(call level_make,kgde_eq) gds abstract_final; \
-	step top_gds $(call level_make,kgde_top) gds; \
 	{ step eq_signoff signoff run signoff/kgde_eq.toml --out $(SIGNOFF_OUT)/kgde_eq; \
-	  step top_signoff signoff run signoff/kgde_top.toml --out $(SIGNOFF_OUT)/kgde_top; } & \
-	{ step idle_power $(call level_make,kgde_top) idle_power; \
-	  step flat_ir $(call level_make,kgde_top) flat_ir; } & \
-	{ step eq_antenna $(call level_make,kgde_eq) antenna_strict; \
-	  step top_antenna $(call level_make,kgde_top) antenna_strict; } & \
-	{ step eq_scan $(call level_make,kgde_eq) scan_shift; \
-	  step top_scan $(call level_make,kgde_top) scan_shift; \
+	  step eq_antenna $(call level_make,kgde_eq) antenna_strict; \
+	  step eq_scan $(call level_make,kgde_eq) scan_shift; \
 	  step eq_four_state $(call level_make,kgde_eq) four_state; \
-	  step top_four_state $(call level_make,kgde_top) four_state; \
-	  step outline_eq $(call level_make,kgde_eq) outline; \
-	  step outline_top $(call level_make,kgde_top) outline; \
-	  step flat_timing $(call level_make,kgde_top) flat_timing; \
-	  step clock_slew $(call level_make,kgde_top) clock_slew; } & \
+	  step outline_eq $(call level_make,kgde_eq) outline; } & \
+	partition=$$!; \
+	step top_gds $(top_make) gds; \
+	{ step idle_power $(top_make) idle_power; \
+	  step flat_ir $(top_make) flat_ir; } & \
+	{ step top_antenna $(top_make) antenna_strict; } & \
+	{ step top_scan $(top_make) scan_shift; \
+	  step top_four_state $(top_make) four_state; \
+	  step outline_top $(top_make) outline; \
+	  step flat_timing $(top_make) flat_timing; \
+	  step clock_slew $(top_make) clock_slew; } & \
+	wait $$partition; \
+	step top_signoff signoff run signoff/kgde_top.toml --out $(SIGNOFF_OUT)/kgde_top; \
 	wait; \
 	step handoff $(MAKE) --no-print-directory handoff HANDOFF_BUILD=no; \
 	for name in $(SIGNOFF_STEPS); do grep -q " $$name " $(SIGNOFF_OUT)/verdicts.txt \

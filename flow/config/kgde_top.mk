@@ -75,6 +75,17 @@ export CASE_PORTS := scan_en scan_mode
 # Clock tree: the SRAMs' clock pins are moved up the tree to this offset
 # from the registers' mean arrival at the slow corner, in ns
 export MACRO_CLOCK_OFFSET := -0.6
+# and each partition pin is delayed until the middle of the partition's
+# registers stands this far from the mean of the top's at the slow corner,
+# in ns: the partitions' port budgets were derived at 0.13 to 0.21 ns early
+export BLOCK_CLOCK_OFFSET := -0.17
+# The tree aims that much later: the placement estimates overrate the long
+# wires to the partition pins, and extraction brought those branches 0.08
+# to 0.12 ns earlier at slow. The ECO sizes the trim on the routed wires.
+export BLOCK_CLOCK_ESTIMATE_SHIFT := 0.10
+export BLOCK_CLOCK_TOLERANCE := 0.02
+export BLOCK_CLOCK_TRIM_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export BLOCK_CLOCK_DRIVER_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Timing repair: the partitions count as macros in the utilization, and a
 # buffer sits at each estimate store's read pin, whose 64 fF limit the

@@ -61,6 +61,57 @@ def net_areas(net):
     return metal, cut
 
 
+# Routing levels of the technology's layers, for the join test below
+levels = {layer.getName(): layer.getRoutingLevel() for layer in db.getTech().getLayers() if layer.getType() == "ROUTING"}
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def joined_below(net, bterm, iterm):
+    """Whether the pin of iterm reaches the port through the net's wire on
+    layers no higher than the port's own, as the deck joins them"""
+    top = max(levels[box.getTechLayer().getName()] for pin in bterm.getBPins() for box in pin.getBoxes())
+    shapes = []
+    wire = net.getWire()
+    if wire is None:
+        return False
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            rect = (item.xMin(), item.yMin(), item.xMax(), item.yMax())
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                bottom, upper = via.getBottomLayer().getName(), via.getTopLayer().getName()
+                if levels[upper] <= top:
+                    shapes.append(({levels[bottom], levels[upper]}, rect))
+            elif levels[item.getTechLayer().getName()] <= top:
+                shapes.append(({levels[item.getTechLayer().getName()]}, rect))
+    port = [({levels[box.getTechLayer().getName()]}, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            for pin in bterm.getBPins() for box in pin.getBoxes()]
+    target = [({levels[layer.getName()]}, (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+              for layer, rect in iterm.getGeometries() if layer.getType() == "ROUTING"]
+    if not target:
+        sys.exit(f"abstract_antenna: {iterm.getInst().getName()}/{iterm.getMTerm().getName()} has no pin shape")
+
+    # Grow the set joined to the port until it reaches the pin or stops
+    reached = list(port)
+    rest = shapes
+    while True:
+        if any(layers & other_layers and touches(rect, other) for layers, rect in reached for other_layers, other in target):
+            return True
+        grown = [item for item in rest if any(item[0] & layers and touches(item[1], rect) for layers, rect in reached)]
+        if not grown:
+            return False
+        reached += grown
+        rest = [item for item in rest if item not in grown]
+
+
 # Read the router's patches from the DEF, since the wire walk skips them
 with open(f"{out}/final.def") as handle:
     nets = handle.read().split("\nNETS ", 1)[1]
@@ -73,6 +124,7 @@ for entry in re.finditer(r"^    - \S+ \( PIN (\S+) \).*?;$", nets, re.S | re.M):
 
 # Count each signal pin's gates, diffusion and wires inside
 figures = {}
+late_diffusion = []
 for bterm in block.getBTerms():
     if bterm.getSigType() not in ("SIGNAL", "CLOCK"):
         continue
@@ -84,7 +136,15 @@ for bterm in block.getBTerms():
             sys.exit(f"abstract_antenna: {key[0]}/{key[1]} is in no kit LEF")
         if iterm.isInputSignal():
             gate += kit[key]["gate"]
-        diff += kit[key]["diff"]
+
+        # Count diffusion only where it joins the port on the port's layer or
+        # below: the top's checker credits it from the port's layer up, and
+        # a gate inside meets the top's wire there before a higher join
+        if kit[key]["diff"] > 0:
+            if joined_below(net, bterm, iterm):
+                diff += kit[key]["diff"]
+            else:
+                late_diffusion.append(f"{bterm.getName()} {iterm.getInst().getName()}")
     metal, cut = net_areas(net)
     for layer, area in patches.get(bterm.getName(), {}).items():
         metal[layer] = metal.get(layer, 0.0) + area
@@ -125,3 +185,6 @@ if written != len(figures):
 with open(lef_path, "w") as handle:
     handle.write(text)
 print(f"abstract_antenna: {lef_path}: figures for {written} signal pins")
+print(f"abstract_antenna: diffusion left out where it joins above the port's layer: {len(late_diffusion)}")
+for line in late_diffusion:
+    print(f"  {line}")

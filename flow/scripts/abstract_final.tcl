@@ -26,4 +26,18 @@ read_spef -corner $corner [corner_spef $out/final.spef $corner]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $views/$::env(DESIGN)_$corner.lib
 
+# Note the registers' mean clock insertion at the head of the view: the
+# view's latency runs from the earliest register to the latest SRAM clock
+# pin, and the top's tree aims at the mean
+lassign [::clock_arrival::measure clk] name pins means
+set insertion [format "/* register clock insertion: mean %.4f ns, %d clock pins */" [expr {[dict get $means $corner] * 1e9}] [llength $pins]]
+set file [open $views/$::env(DESIGN)_$corner.lib]
+set text [read $file]
+close $file
+set file [open $views/$::env(DESIGN)_$corner.lib w]
+puts $file $insertion
+puts -nonewline $file $text
+close $file
+puts $insertion
+
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef

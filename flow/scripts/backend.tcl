@@ -169,3 +169,78 @@ proc report_clock_groups {clock} {
             [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
     }
 }
+
+# Clock nets: those that CTS and the ports mark, and any that reaches a
+# clock pin
+proc clock_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                set clock 1
+                break
+            }
+        }
+        if {$clock} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Run a command with the clock nets marked special, which the antenna
+# checker and repair pass over. A diode on a clock net loads the tree and
+# skews it, so their routes must meet the rule by jumpers and layers. Wires
+# that the repair builds from the guides are left on special nets: remove
+# them where the net had none before.
+proc without_clock_nets {command} {
+    set nets [clock_nets]
+    set unwired {}
+    foreach net $nets {
+        if {[$net getWire] eq "NULL"} {
+            lappend unwired $net
+        }
+        $net setSpecial
+    }
+    set failed [catch {uplevel 1 $command} result options]
+    foreach net $nets {
+        $net clearSpecial
+    }
+    foreach net $unwired {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return -options $options $result
+}
+
+# Count the antenna violations on clock nets, and name them
+proc clock_antenna_violations {} {
+    set count 0
+    foreach net [clock_nets] {
+        if {[$net getWire] eq "NULL"} continue
+        if {[check_antennas -net [$net getName]]} {
+            puts "antenna violation on clock net [$net getName]"
+            incr count
+        }
+    }
+    return $count
+}
+
+# Fail when an antenna diode stands on a clock net
+proc check_clock_diodes {} {
+    set found 0
+    foreach net [clock_nets] {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                puts "antenna diode [[$iterm getInst] getName] on clock net [$net getName]"
+                incr found
+            }
+        }
+    }
+    if {$found} {
+        error "$found antenna diodes stand on clock nets"
+    }
+}

@@ -17,7 +17,7 @@ proc block_latency {lib_file} {
 }
 
 # Report each partition's register arrival, its pin's arrival plus the
-# view's latency, and each macro clock pin's arrival against the mean of
+# partition's mean insertion, within the view's latency, and each macro clock pin's arrival against the mean of
 # the top's own registers; return the worst partition offset in ns
 proc report_block_offsets {} {
     lassign [::clock_arrival::measure clk] name pins means
@@ -44,7 +44,7 @@ proc report_block_offsets {} {
                     lassign [block_latency $lib] early late
                     set low [expr {$pin_off + $early}]
                     set high [expr {$pin_off + $late}]
-                    set middle [expr {($low + $high) / 2.0}]
+                    set middle [expr {$pin_off + [block_insertion $inst $corner]}]
                     puts [format "block offset %-8s %-5s pin %7.3f ns, latency %.3f to %.3f ns, registers %+.3f ns off the mean (%+.3f to %+.3f)" \
                         [$inst getName] $corner [expr {$time * 1e9}] $early $late $middle $low $high]
                     if {abs($middle) > abs($worst)} {
@@ -123,4 +123,159 @@ proc retap_macro_clocks {offset} {
         }
     }
     puts "retapped macro clocks, $removed buffers removed"
+}
+
+# A partition's mean register insertion at a corner, in ns, which
+# abstract_final.tcl notes at the head of its view
+proc block_insertion {inst corner} {
+    set block [[$inst getMaster] getName]
+    set lib [lsearch -inline -glob $::env(LIBERTY_$corner) */$block\_$corner.lib]
+    set file [open $lib]
+    set head [read $file 4096]
+    close $file
+    if {![regexp {register clock insertion: mean ([-0-9.]+) ns} $head -> mean]} {
+        error "$lib notes no register clock insertion"
+    }
+    return $mean
+}
+
+# Mean of a partition's registers, as an offset in ns from the mean of the
+# top's registers at a corner
+proc block_offset {inst corner name means} {
+    set pin [get_pins [$inst getName]/clk]
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [expr {([dict get $arrivals $name $corner] - [dict get $means $corner]) * 1e9 + [block_insertion $inst $corner]}]
+}
+
+# Try each size of the listed cells and keep the pair whose partition
+# offset at the slow corner is nearest the target without passing it by
+# more than the tolerance; with estimate set, time each try from the
+# placement. Returns the pair and the offset.
+proc size_block_clock {inst target tolerance buffer buffer_cells driver driver_cells estimate best} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set db [ord::get_db]
+    $driver setDoNotTouch 0
+    if {$buffer ne "NULL"} {
+        $buffer setDoNotTouch 0
+    }
+    foreach size $driver_cells {
+        $driver swapMaster [$db findMaster $size]
+        foreach cell $buffer_cells {
+            if {$buffer ne "NULL"} {
+                $buffer swapMaster [$db findMaster $cell]
+            }
+            if {$estimate} {
+                estimate_parasitics -placement
+            }
+            set result [block_offset $inst slow $name $means]
+            if {$result <= $target + $tolerance && ($best eq {} || abs($result - $target) < abs([lindex $best 2] - $target))} {
+                set best [list $cell $size $result]
+            }
+        }
+    }
+    return $best
+}
+
+# Cells that may be sized: the driver of a net whose one load is the pin
+proc sizes_for {iterm cells} {
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[[$iterm getNet] getITermCount] == 2} {
+        return [list $driver [lsort -unique [concat [[$driver getMaster] getName] $cells]]]
+    }
+    return [list $driver [list [[$driver getMaster] getName]]]
+}
+
+# Delay each partition's clock pin until the mean of its registers stands
+# at the target offset at the slow corner. The tree builder balances a
+# partition pin by the view's late latency, which its SRAMs set, so the
+# registers stand early by more than half the view's spread, and by a
+# different amount at each pin. A buffer at the pin adds 0.13 ns or more,
+# so the buffer that drives the pin is sized too.
+proc trim_block_clocks {target tolerance trim_cells driver_cells} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::env(BLOCKS)} continue
+        set pin [$inst findITerm clk]
+        set offset [block_offset $inst slow $name $means]
+        puts [format "clock trim %-6s registers %+.3f ns off the mean at slow" [$inst getName] $offset]
+
+        # Try the driver's sizes alone, then with a buffer at the pin; a
+        # second buffer where one falls short
+        for {set step 1} {$step <= 2 && $offset < $target - $tolerance} {incr step} {
+            lassign [sizes_for $pin $driver_cells] driver sizes
+            set original [[$driver getMaster] getName]
+            set best [size_block_clock $inst $target $tolerance NULL none $driver $sizes 1 [list none $original $offset]]
+            lassign [$pin getAvgXY] found pin_x pin_y
+            set inserted [insert_buffer -buffer_cell [lindex $trim_cells 0] -load_pins [get_pins [$inst getName]/clk] \
+                -buffer_name "clock_trim_[$inst getName]_$step" -net_name "clock_trim_[$inst getName]_${step}_net" \
+                -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]]
+            set buffer [$block findInst [get_full_name $inserted]]
+            set best [size_block_clock $inst $target $tolerance $buffer $trim_cells $driver $sizes 1 $best]
+
+            # Keep the best pair, or take the buffer out again
+            lassign $best cell size offset
+            $driver swapMaster [$db findMaster $size]
+            $driver setDoNotTouch 1
+            if {$cell eq "none"} {
+                set buffer_net [[$buffer findITerm X] getNet]
+                set input_net [[$buffer findITerm A] getNet]
+                $pin disconnect
+                $pin connect $input_net
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $buffer_net
+                estimate_parasitics -placement
+                break
+            }
+            $buffer swapMaster [$db findMaster $cell]
+            $buffer setDoNotTouch 1
+            incr added
+            estimate_parasitics -placement
+            set offset [block_offset $inst slow $name $means]
+            puts [format "clock trim %-6s driver %s, buffer %s, registers %+.3f ns off the mean at slow" [$inst getName] $size $cell $offset]
+        }
+    }
+    puts "clock trim: $added buffers"
+}
+
+# Size the trim buffer and its driver again on the routed wires, with the
+# nets' extracted parasitics; sizing keeps every net and its extraction
+proc resize_block_clocks {target tolerance trim_cells driver_cells} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set db [ord::get_db]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::env(BLOCKS)} continue
+        set pin [$inst findITerm clk]
+        set offset [block_offset $inst slow $name $means]
+        set buffer [[[$pin getNet] getFirstOutput] getInst]
+        if {[string match clock_trim_* [$buffer getName]]} {
+            lassign [sizes_for [$buffer findITerm A] $driver_cells] driver sizes
+            set cells $trim_cells
+        } else {
+            lassign [sizes_for $pin $driver_cells] driver sizes
+            set buffer NULL
+            set cells none
+        }
+        set now [list [expr {$buffer eq "NULL" ? "none" : [[$buffer getMaster] getName]}] [[$driver getMaster] getName] $offset]
+        set best [size_block_clock $inst $target $tolerance $buffer $cells $driver $sizes 0 {}]
+        if {$best eq {}} {
+            set best $now
+        }
+        lassign $best cell size result
+        $driver swapMaster [$db findMaster $size]
+        if {$buffer ne "NULL"} {
+            $buffer swapMaster [$db findMaster $cell]
+        }
+        $driver setDoNotTouch 1
+        if {$buffer ne "NULL"} {
+            $buffer setDoNotTouch 1
+        }
+        set offset [block_offset $inst slow $name $means]
+        puts [format "clock trim %-6s on the routed wires: %+.3f ns, driver %s, buffer %s: %+.3f ns off the mean at slow" \
+            [$inst getName] [lindex $now 2] $size $cell $offset]
+    }
 }

@@ -29,6 +29,15 @@ if {$::env(BLOCKS) ne ""} {
     retap_macro_clocks $::env(MACRO_CLOCK_OFFSET)
     estimate_parasitics -placement
     report_block_offsets
+
+    # Delay the partition pins to the offset that their budgets assume
+    trim_block_clocks [expr {$::env(BLOCK_CLOCK_OFFSET) + $::env(BLOCK_CLOCK_ESTIMATE_SHIFT)}] $::env(BLOCK_CLOCK_TOLERANCE) \
+        $::env(BLOCK_CLOCK_TRIM_CELLS) $::env(BLOCK_CLOCK_DRIVER_CELLS)
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    estimate_parasitics -placement
+    report_block_offsets
 }
 report_clock_groups clk
 report_design_area

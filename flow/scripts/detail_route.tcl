@@ -15,13 +15,17 @@ detailed_route {*}$arguments
 
 # Repair antennas the routes left and route again
 set rounds 0
-while {[check_antennas] && $rounds < $::env(ANTENNA_ITERATIONS)} {
-    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+while {[without_clock_nets {check_antennas}] && $rounds < $::env(ANTENNA_ITERATIONS)} {
+    without_clock_nets {
+        repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    }
     global_connect
     detailed_route {*}$arguments
     incr rounds
 }
 check_antennas -report_file $out/reports/antennas_detail_route.rpt
+puts "clock nets with antenna violations [clock_antenna_violations]"
+check_clock_diodes
 
 set violations [drt::detailed_route_num_drvs]
 puts "router violations $violations"

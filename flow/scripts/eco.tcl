@@ -94,6 +94,13 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3
 # until it has run in the session
 detailed_placement
 
+# Size the partitions' clock trim on the routed wires
+if {$round == 1 && $::env(BLOCKS) ne ""} {
+    source flow/scripts/block_clock.tcl
+    resize_block_clocks $::env(BLOCK_CLOCK_OFFSET) $::env(BLOCK_CLOCK_TOLERANCE) $::env(BLOCK_CLOCK_TRIM_CELLS) \
+        $::env(BLOCK_CLOCK_DRIVER_CELLS)
+}
+
 # Give each clock pin that its tree net reaches too slowly a buffer beside
 # it; sign-off holds clock-pin slew at the typical corner to 150 ps
 set slow_clock_pins {}
@@ -476,13 +483,17 @@ global_connect
 set arguments [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1 -output_drc $out/reports/eco_${round}_drc.rpt]
 detailed_route {*}$arguments
 set rounds 0
-while {[check_antennas] && $rounds < $::env(ANTENNA_ITERATIONS)} {
-    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+while {[without_clock_nets {check_antennas}] && $rounds < $::env(ANTENNA_ITERATIONS)} {
+    without_clock_nets {
+        repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    }
     global_connect
     detailed_route {*}$arguments
     incr rounds
 }
 check_antennas -report_file $out/reports/antennas_eco_$round.rpt
+puts "clock nets with antenna violations [clock_antenna_violations]"
+check_clock_diodes
 
 set violations [drt::detailed_route_num_drvs]
 puts "router violations $violations"

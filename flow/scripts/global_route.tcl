@@ -6,25 +6,49 @@ open_stage post_cts
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
-# Put a diode beside each input port's first gate, named without brackets,
-# which the extracted parasitics would escape and timing then miss. The
-# level's own check never sees the wire that the top brings to the pin; the
-# abstract passes the diode's area on to the top's check.
+# Put a diode beside each input port, named without brackets, which the
+# extracted parasitics would escape and timing then miss. The level's own
+# check never sees the wire that the top brings to the pin. The abstract
+# passes the diode's area on to the top's check only where the diode joins
+# the pin on the pin's layer or below, so it stands at the pin and not at a
+# first gate further in. Placed after the repairs, the diodes displaced
+# cells by up to 150 um and cost 0.5 ns of setup. Clock ports get none,
+# since a diode would load the tree.
 set diode [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set core [$block getCoreArea]
 set diodes 0
+set clocks [clock_nets]
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
     set net [$bterm getNet]
-    set load [lindex [$net getITerms] 0]
+    if {$net in $clocks} continue
     set inst [odb::dbInst_create $block $diode [string map {[ _ ] _} "port_diode_[$bterm getName]"]]
-    lassign [[$load getInst] getLocation] x y
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - [$diode getWidth]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - [$diode getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
     incr diodes
 }
 puts "port diodes $diodes"
+
+# Legalize them with the clock tree held in place: a tree buffer near the
+# clock port, pushed aside by the diodes, took 0.57 ns more at slow
+set held {}
+foreach net $clocks {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+        [$driver getInst] setPlacementStatus FIRM
+        lappend held [$driver getInst]
+    }
+}
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 
 # Set the layers and their adjustments
@@ -53,11 +77,16 @@ set overflow [route_with_overflow -end_incremental -congestion_report_file $out/
 puts "overflow after repair $overflow"
 global_connect
 
-# Repair antennas
-repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+# Repair antennas by jumpers on every net, then by diodes off the clock nets
+repair_antennas $::env(DIODE_CELL) -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+without_clock_nets {
+    repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+}
 check_placement -verbose
 global_connect
 check_antennas -report_file $out/reports/antennas_global_route.rpt
+puts "clock nets with antenna violations [clock_antenna_violations]"
+check_clock_diodes
 
 # Count the repair's diodes on nets that reach a partition pin
 set block_nets 0
