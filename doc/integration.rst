@@ -64,23 +64,28 @@ Statement                      What it counts
 =============================  ===================================================
 ``ANTENNAGATEAREA``            gate area of the cells and SRAM pins that an input
                                reaches inside, from the kit's LEFs
-``ANTENNADIFFAREA``            diffusion on the pin's net inside: the driver of an
-                               output, the diode beside each input's first gate
+``ANTENNADIFFAREA``            diffusion on the pin's net inside that the
+                               partition's wire joins to the pin on the pin's
+                               layer or below: the driver of an output, the
+                               diode at each input
 ``ANTENNAPARTIALMETALAREA``    the inside wire's metal by layer, vias and router
                                patches included
 ``ANTENNAPARTIALCUTAREA``      the inside wire's cuts by layer
 =============================  ===================================================
 
-Every input has a diode inside (``port_diode_*``), so every pin of the
-partition states a diffusion area. Inside, that diode may be joined to
-the pin only through a layer above the pin's own, and a checker that
-counts the stated diffusion at every layer then passes wires that the
-kit's stricter deck does not: without a diode beside each input on the
-top's side, the stricter deck found 17 partition gates above 200 in the
-candidate top (``runs/release_3.rst``). Put a diode beside each partition
-input that your wire reaches over a long run. The figures of eight pins
-are counted a second time from the routed DEF when the abstract is
-written, and must agree within 2%.
+Every input except ``clk`` has a diode inside (``port_diode_*``), placed
+at the pin before global routing. A checker such as OpenROAD's credits a
+pin's stated diffusion from the pin's own layer up, so the abstract states
+a diode or driver only where the partition's wire reaches it without
+climbing above the pin's layer. Where the wire joins it higher, a gate
+inside meets your wire at the pin's layer before any diffusion, and the
+pin is stated as a bare gate, with ``ANTENNAMAXAREACAR`` giving the inside
+wire's own ratio. Protect such a pin on your side of the edge, beside the
+pin, if your wire reaches it over a long run. When the abstract is
+written, the flow lists the diffusion it left out, and it counts the
+figures of eight pins a second time from the routed DEF, which must agree
+within 2%. ``clk`` has no diode, since a diode on a clock net loads and
+skews the tree, and neither level carries a diode on any clock net.
 
 The kit's SRAM LEFs state each input's own antenna ratio inside the macro
 (``ANTENNAMAXAREACAR``, up to 82.4 on the dual-port macro), which
