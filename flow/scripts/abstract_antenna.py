@@ -137,11 +137,12 @@ for bterm in block.getBTerms():
         if iterm.isInputSignal():
             gate += kit[key]["gate"]
 
-        # Count diffusion only where it joins the port on the port's layer or
-        # below: the top's checker credits it from the port's layer up, and
-        # a gate inside meets the top's wire there before a higher join
+        # Count an input's diode only where it joins the port on the port's
+        # layer or below: the top's checker credits it from the port's layer
+        # up, and a gate inside meets the top's wire there before a higher
+        # join. An output's driver is counted as before.
         if kit[key]["diff"] > 0:
-            if joined_below(net, bterm, iterm):
+            if bterm.getIoType() != "INPUT" or joined_below(net, bterm, iterm):
                 diff += kit[key]["diff"]
             else:
                 late_diffusion.append(f"{bterm.getName()} {iterm.getInst().getName()}")

@@ -6,14 +6,39 @@ open_stage post_cts
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
+# Set the layers and their adjustments
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
+    lassign [split $adjustment :] layer value
+    set_global_routing_layer_adjustment $layer $value
+}
+
+# Route, and stop after a few rounds of rip-up: a route that has not
+# converged by then did not converge in fifty either
+pin_access
+set overflow [route_with_overflow -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $out/reports/congestion.rpt -verbose]
+puts "overflow $overflow"
+
+# Repair with the routes' parasitics and route what moved
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design_with_test_ports
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+global_route -start_incremental
+detailed_placement
+
 # Put a diode beside each input port, named without brackets, which the
 # extracted parasitics would escape and timing then miss. The level's own
 # check never sees the wire that the top brings to the pin. The abstract
 # passes the diode's area on to the top's check only where the diode joins
-# the pin on the pin's layer or below, so it stands in the free sites
-# nearest the pin and not at a first gate further in. Legalizing diodes at
-# the pins instead moved the clock tree and the repairs by up to 160 um.
-# Clock ports get none, since a diode would load the tree.
+# the pin on the pin's layer or below, so it stands in the free site
+# nearest the pin, once the repairs have placed their cells, and is not
+# legalized: diodes legalized at the pins moved the clock tree and the
+# repairs by up to 160 um, and diodes placed before the repairs left the
+# hold buffers no room and global routing overflowed. Clock ports get none,
+# since a diode would load the tree.
 set diode [[ord::get_db] findMaster $::env(DIODE_CELL)]
 set diode_width [$diode getWidth]
 
@@ -101,31 +126,8 @@ foreach bterm [$block getBTerms] {
     incr diodes
 }
 puts "port diodes $diodes"
+
 check_placement -verbose
-global_connect
-
-# Set the layers and their adjustments
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
-foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
-    lassign [split $adjustment :] layer value
-    set_global_routing_layer_adjustment $layer $value
-}
-
-# Route, and stop after a few rounds of rip-up: a route that has not
-# converged by then did not converge in fifty either
-pin_access
-set overflow [route_with_overflow -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $out/reports/congestion.rpt -verbose]
-puts "overflow $overflow"
-
-# Repair with the routes' parasitics and route what moved
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-repair_design_with_test_ports
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-global_route -start_incremental
-detailed_placement
 set overflow [route_with_overflow -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt]
 puts "overflow after repair $overflow"
 global_connect
