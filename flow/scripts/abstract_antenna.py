@@ -69,10 +69,16 @@ def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
-def joined_below(net, bterm, iterm):
+def port_level(bterm):
+    return max(levels[box.getTechLayer().getName()] for pin in bterm.getBPins() for box in pin.getBoxes())
+
+
+def joined_below(net, bterm, iterm, top=None):
     """Whether the pin of iterm reaches the port through the net's wire on
-    layers no higher than the port's own, as the deck joins them"""
-    top = max(levels[box.getTechLayer().getName()] for pin in bterm.getBPins() for box in pin.getBoxes())
+    layers no higher than top, the port's own by default, as the deck joins
+    them"""
+    if top is None:
+        top = port_level(bterm)
     shapes = []
     wire = net.getWire()
     if wire is None:
@@ -130,6 +136,7 @@ for bterm in block.getBTerms():
         continue
     net = bterm.getNet()
     gate = diff = 0.0
+    join = None
     for iterm in net.getITerms():
         key = (iterm.getInst().getMaster().getName(), iterm.getMTerm().getName())
         if key not in kit:
@@ -145,13 +152,21 @@ for bterm in block.getBTerms():
             if bterm.getIoType() != "INPUT" or joined_below(net, bterm, iterm):
                 diff += kit[key]["diff"]
             else:
-                late_diffusion.append(f"{bterm.getName()} {iterm.getInst().getName()}")
+                level = next((level for level in range(port_level(bterm) + 1, max(levels.values()) + 1)
+                              if joined_below(net, bterm, iterm, level)), None)
+                if level is not None and (join is None or level < join):
+                    join = level
+                late_diffusion.append(f"{bterm.getName()} {iterm.getInst().getName()} joins on routing level {level}")
     metal, cut = net_areas(net)
     for layer, area in patches.get(bterm.getName(), {}).items():
         metal[layer] = metal.get(layer, 0.0) + area
     if not metal and net.getITermCount():
         sys.exit(f"abstract_antenna: {bterm.getName()} has loads but no routed wire")
-    figures[bterm.getName()] = (gate, diff, metal, cut)
+
+    # A gate inside meets the top's wire with the inside metal below the
+    # layer where a diode joins, and with all of it where none does
+    exposed = sum(area for layer, area in metal.items() if join is None or levels.get(layer, 0) < join)
+    figures[bterm.getName()] = (gate, diff, metal, cut, exposed)
 
 # Write them into each pin, ahead of its port
 with open(lef_path) as handle:
@@ -164,7 +179,7 @@ def add_figures(match):
     head, name, port = match.group(1), match.group(2), match.group(3)
     if name not in figures:
         return match.group(0)
-    gate, diff, metal, cut = figures[name]
+    gate, diff, metal, cut, exposed = figures[name]
     layer = re.search(r"LAYER (\S+) ;", port).group(1)
     lines = [f"    ANTENNAPARTIALMETALAREA {area:.4f} LAYER {metal_layer} ;" for metal_layer, area in sorted(metal.items())]
     lines += [f"    ANTENNAPARTIALCUTAREA {area:.4f} LAYER {cut_layer} ;" for cut_layer, area in sorted(cut.items())]
@@ -174,7 +189,7 @@ def add_figures(match):
         lines.append("    ANTENNAMODEL OXIDE1 ;")
         lines.append(f"      ANTENNAGATEAREA {gate:.4f} LAYER {layer} ;")
         if diff == 0:
-            lines.append(f"      ANTENNAMAXAREACAR {sum(metal.values()) / gate:.4f} LAYER {layer} ;")
+            lines.append(f"      ANTENNAMAXAREACAR {exposed / gate:.4f} LAYER {layer} ;")
     written += 1
     return head + "\n".join(lines) + "\n" + port
 
