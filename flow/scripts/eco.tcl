@@ -99,6 +99,13 @@ if {$round == 1 && $::env(BLOCKS) ne ""} {
     source flow/scripts/block_clock.tcl
     resize_block_clocks $::env(BLOCK_CLOCK_OFFSET) $::env(BLOCK_CLOCK_TOLERANCE) $::env(BLOCK_CLOCK_TRIM_CELLS) \
         $::env(BLOCK_CLOCK_DRIVER_CELLS)
+
+    # Time the wires again as at the start: the resized cells leave their
+    # nets' parasitics stale, and the next buffer stopped on it (EST-0104)
+    estimate_parasitics -global_routing
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner [corner_spef $out/$previous.spef $corner]
+    }
 }
 
 # Give each clock pin that its tree net reaches too slowly a buffer beside
