@@ -84,7 +84,9 @@ export BLOCK_CLOCK_OFFSET := -0.17
 # to 0.12 ns earlier at slow. The ECO sizes the trim on the routed wires.
 export BLOCK_CLOCK_ESTIMATE_SHIFT := 0.10
 export BLOCK_CLOCK_TOLERANCE := 0.02
-export BLOCK_CLOCK_TRIM_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The buffer at the pin is strong: a buf_4 there left the pin's slew over
+# the ECO's clock-pin limit, and the ECO put another buffer in front of it
+export BLOCK_CLOCK_TRIM_CELLS := sg13g2_buf_8 sg13g2_buf_16
 export BLOCK_CLOCK_DRIVER_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Timing repair: the partitions count as macros in the utilization, and a

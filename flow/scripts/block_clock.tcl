@@ -155,10 +155,6 @@ proc block_offset {inst corner name means} {
 proc size_block_clock {inst target tolerance buffer buffer_cells driver driver_cells estimate best} {
     lassign [::clock_arrival::measure clk] name pins means
     set db [ord::get_db]
-    $driver setDoNotTouch 0
-    if {$buffer ne "NULL"} {
-        $buffer setDoNotTouch 0
-    }
     foreach size $driver_cells {
         $driver swapMaster [$db findMaster $size]
         foreach cell $buffer_cells {
@@ -220,7 +216,6 @@ proc trim_block_clocks {target tolerance trim_cells driver_cells} {
             # Keep the best pair, or take the buffer out again
             lassign $best cell size offset
             $driver swapMaster [$db findMaster $size]
-            $driver setDoNotTouch 1
             if {$cell eq "none"} {
                 set buffer_net [[$buffer findITerm X] getNet]
                 set input_net [[$buffer findITerm A] getNet]
@@ -232,7 +227,6 @@ proc trim_block_clocks {target tolerance trim_cells driver_cells} {
                 break
             }
             $buffer swapMaster [$db findMaster $cell]
-            $buffer setDoNotTouch 1
             incr added
             estimate_parasitics -placement
             set offset [block_offset $inst slow $name $means]
@@ -269,10 +263,6 @@ proc resize_block_clocks {target tolerance trim_cells driver_cells} {
         $driver swapMaster [$db findMaster $size]
         if {$buffer ne "NULL"} {
             $buffer swapMaster [$db findMaster $cell]
-        }
-        $driver setDoNotTouch 1
-        if {$buffer ne "NULL"} {
-            $buffer setDoNotTouch 1
         }
         set offset [block_offset $inst slow $name $means]
         puts [format "clock trim %-6s on the routed wires: %+.3f ns, driver %s, buffer %s: %+.3f ns off the mean at slow" \

@@ -94,20 +94,6 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3
 # until it has run in the session
 detailed_placement
 
-# Size the partitions' clock trim on the routed wires
-if {$round == 1 && $::env(BLOCKS) ne ""} {
-    source flow/scripts/block_clock.tcl
-    resize_block_clocks $::env(BLOCK_CLOCK_OFFSET) $::env(BLOCK_CLOCK_TOLERANCE) $::env(BLOCK_CLOCK_TRIM_CELLS) \
-        $::env(BLOCK_CLOCK_DRIVER_CELLS)
-
-    # Time the wires again as at the start: the resized cells leave their
-    # nets' parasitics stale, and the next buffer stopped on it (EST-0104)
-    estimate_parasitics -global_routing
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner [corner_spef $out/$previous.spef $corner]
-    }
-}
-
 # Give each clock pin that its tree net reaches too slowly a buffer beside
 # it; sign-off holds clock-pin slew at the typical corner to 150 ps
 set slow_clock_pins {}
@@ -375,6 +361,15 @@ foreach pin $chosen {
     incr delays
 }
 puts "hold delay cells $delays"
+
+# Size the partitions' clock trim on the routed wires, after every buffer
+# of the round: the resized cells leave their nets' parasitics stale, and
+# a buffer inserted after them stopped the round (EST-0104)
+if {$round == 1 && $::env(BLOCKS) ne ""} {
+    source flow/scripts/block_clock.tcl
+    resize_block_clocks $::env(BLOCK_CLOCK_OFFSET) $::env(BLOCK_CLOCK_TOLERANCE) $::env(BLOCK_CLOCK_TRIM_CELLS) \
+        $::env(BLOCK_CLOCK_DRIVER_CELLS)
+}
 
 # Open rows for the restored read buffers: the channel's rows beside the
 # read pins are full, and three buffers were legalized 150 um away, so
