@@ -103,14 +103,16 @@ Clocks
 ``clk`` enters at the west edge and runs along the spine to a root at the
 die centre, which drives the four partition ``clk`` pins and the spine's
 registers. Each partition gates its own clock near its root, so its
-insertion delay differs from the spine's. The top's tree drives each
-partition pin early by the partition's own insertion delay, which its
-timing view gives, and clocks each estimate store 0.6 ns before the mean
-arrival at the top's registers. The timing view gives 2.07 to 2.55 ns of insertion
-at slow and 0.93 to 1.19 ns at fast. After routing, the partitions'
-registers stand 0.17 to 0.31 ns before the top's at slow and 0.05 to
-0.10 ns before them at fast. These figures come from flat timing in the
-release run, ``runs/release_2.rst``.
+registers stand about 2.2 ns (slow) behind its ``clk`` pin. Each timing
+view notes the registers' mean clock insertion at its head (``register
+clock insertion``), besides the earliest register and the latest SRAM
+clock pin that its clock-tree paths give. The top's tree drives each
+partition pin early by that mean, less the offset that the partition's
+port budgets assume: the partition's registers stand 0.17 ns before the
+top's at slow, within 0.02 ns. A buffer at each partition pin, sized with
+the tree buffer that drives it, sets the offset after the tree, and the
+ECO sizes the pair again on the extracted wires. The tree also clocks each
+estimate store 0.6 ns before the mean arrival at the top's registers.
 
 ``ring_clk`` (25 MHz) is asynchronous to ``clk``. It has a tree of its own
 at the top and does not enter the partitions. In scan shift both clocks run
@@ -250,11 +252,11 @@ drives 44.7 fF against its 64 fF limit (``runs/eq_route_5.rst``, whose
 partition the release run rebuilt byte for byte, ``runs/release_2.rst``).
 
 **Clock offset.** Each partition gates its clock near its root, so its
-insertion delay differs from the spine's. The top's tree drives each
-partition pin early by that delay, and the offset that remains (0.17 to
-0.31 ns early at slow, ``runs/release_2.rst``) lands on every boundary path. Its effect is inside
-the flat slacks above, and it is why the second budget set was derived
-from flat timing rather than from the partition alone.
+insertion delay differs from the spine's. The second budget set was
+derived from flat timing with the partitions' registers 0.13 to 0.21 ns
+before the top's at slow, and the top's tree now holds them at 0.17 ns
+(Clocks, above). The offset lands on every boundary path, and its effect
+is inside the flat slacks above.
 
 Physical hand-off
 -----------------

@@ -210,7 +210,7 @@ named in the first column.
      - none
    * - ``floorplan_check_final.rst``
      - both
-     - floorplan and scan check on the release 1.0 build's routed databases
+     - floorplan and scan check on the routed databases of release 1.0 and run 3
      - not timed
      - not timed
      - not timed
@@ -226,3 +226,30 @@ named in the first column.
      - 0
      - partition 0 (sign-off drc); top not run
      - 352,108 and 382,971
+   * - ``antenna_top_trace.rst``
+     - top
+     - the 17 stricter-deck markers of run 3's merged GDS traced net by net
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 17 gates above 200 (stricter deck)
+     - none
+   * - ``clock_offsets.rst``
+     - top
+     - partition clock offsets of release 1.0 and run 3, final and tree databases
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+   * - ``release_4.rst``
+     - both
+     - ``make signoff`` of 1058e56 to the partition's GDS; the top by hand on it
+     - partition -0.059 (flow), top +0.154 (flow), +0.154 (sign-off, part)
+     - partition -0.088
+     - partition +0.050, top +0.051; flat +0.039 (fast)
+     - 0
+     - not run
+     - 351,511 and 383,827

@@ -94,17 +94,18 @@ Fix
 
 Both halves were changed:
 
-- The port diode is created after the global route's hold repair, at the
-  input pin itself, so that the router joins it to the pin on the pin's
-  layer or below. Clock ports get none.
-- ``abstract_antenna.py`` states a cell pin's diffusion only where the
+- The port diode stands in the free site nearest its input pin, placed
+  after the global route's repairs without legalization (earlier places
+  are in ``runs/release_4.rst``). Clock ports get none.
+- ``abstract_antenna.py`` states an input's diode only where the
   partition's wire joins it to the port on layers no higher than the
   port's own (a connectivity walk of the net's wire and the pins' shapes),
-  and lists the diffusion it leaves out. Such a pin then reads to the top as
-  a bare gate, charged with the partition's own metal by the antenna view,
-  and the top's repair protects it on its side.
+  and lists the diodes it leaves out with the layer where each joins. Such
+  a pin reads to the top as a bare gate whose own ratio is the inside metal
+  below that layer. The flow's antenna view charges it, and the top's
+  repair protects the pin on its side. An output's driver is stated as
+  before: the stricter deck found no exposed gate on an output net.
 
-On run 3's partition database the new walk leaves out the port diode of
-most input pins, all 11 traced nets among them (``pref_freq[8]``: pin on
-Metal2, wire to the diode through Metal3). The build that carries the fix is
-recorded in the next release record.
+In candidate run 4 (``runs/release_4.rst``) the router still joined 97 of
+the 139 diodes on Metal3 or Metal4, so 97 inputs read to the top as bare gates. The partition's GDS has no marker
+in the stricter deck.

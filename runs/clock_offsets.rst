@@ -101,4 +101,4 @@ was added after it), took the offsets at slow from -0.413, -0.372, -0.288
 and -0.343 ns to -0.152, -0.113, -0.075 and -0.085 ns by the placement
 estimates, against the tree's target of -0.07 ns, with an ``sg13g2_buf_4``
 at each pin and each driver at ``sg13g2_buf_16``. The build that carries
-the fix is recorded in the next release record.
+the fix is recorded in ``runs/release_4.rst``.

@@ -26,13 +26,14 @@ the project passed (`runs/release_2.rst`). The table below gives that
 run's figures.
 
 The commits since then prepare release 1.1, which is not yet marked. They
-change the antenna repair, the partition's abstract, the top's diodes,
-the partition's ECO, the hand-off constraints, the crossing list, the
-floorplan check, and add a proof of the fit queue's holding slot. The RTL
-is unchanged. The candidate run of e0c6223 (`runs/release_3.rst`) passed
-the partition's whole sign-off with no gate above 200 in the stricter
-antenna deck, but the top's merged GDS has 17 such gates and flat timing
-misses hold at fast, so this state is not signed off.
+change the antenna repair, the partition's port diodes and abstract, the
+partition clocks at the top, the partition's ECO, the hand-off
+constraints, the crossing list and the floorplan check, and add a proof of
+the fit queue's holding slot. The RTL is unchanged. The last candidate run
+(`runs/release_4.rst`) built both levels with no antenna diode on a clock
+net and no gate above 200 in the stricter antenna deck on the partition,
+but its partition misses setup by 0.059 ns, so this state is not signed
+off.
 
 The RTL was frozen at 4c10554 and changed once after it, for idle power
 (`runs/idle_gating.rst`). Every figure below names the run that gave it.
@@ -68,8 +69,8 @@ sign the design off. The project writes no copy of its checks.
 
 The test command is `make ci`. `.ci/run` installs what the project's own
 scripts need and calls it on a clean checkout. A run from a clean clone of
-commit e0c6223 with an empty home folder passed every step in 15 minutes
-35 seconds on 15 cores, beside other runs.
+commit c4bf0f8 with an empty home folder passed every step in 15 minutes
+55 seconds on 15 cores, beside other runs.
 
 | Command | What it does |
 |---|---|
@@ -109,33 +110,29 @@ Release 1.0 stays the signed-off release: nothing that the specification
 or `signoff` asks for is open in it. The commits since then are not yet
 signed off, and these items are open or listed:
 
-* Release 1.1 is not marked. Its candidate run (`runs/release_3.rst`)
-  passed the partition's whole sign-off and the stricter antenna deck on
-  it, and the top's antenna, electrical, slack and routing checks. Two own
-  checks fail, listed in `signoff/pending`:
-  * The stricter antenna deck finds 17 gates above 200 (worst 836.2) in
-    the top's merged GDS, all inside the partitions near their
-    spine-facing pins. The top no longer puts a diode beside each
-    partition input. The likely reason, not shown net by net: the flow's
-    checker counts the abstract's input diffusion at every layer, and the
-    deck only from the layer where the partition's own wire joins it.
-  * Flat timing misses hold at fast by 0.026 ns on three top `rx` input
-    paths. The partitions' registers now stand 0.15 to 0.46 ns before the
-    top's at slow (0.17 to 0.31 in release 1.0).
+* Release 1.1 is not marked. Its last candidate run
+  (`runs/release_4.rst`) built both levels with the fixes for the
+  stricter antenna deck, the partition clocks and clock-net diodes, and
+  these items stay open, listed in `signoff/pending`:
+  * The partition misses setup by 0.059 ns at slow on
+    `u_history.forward_s3_reg` to `u_fir.real_low_s4[0][45]_reg`, the path
+    that bound every earlier run (+0.046 ns in run 3). The ECO timed each
+    of its later repairs at +0.054 ns and lost 0.11 to 0.16 ns once the
+    nets were rerouted. Flat timing fails setup by the same path; it
+    passes hold everywhere (+0.039 ns at fast, -0.026 ns in run 3).
+  * One clock net of the top, `clknet_3_4_2_clk_regs`, breaks the antenna
+    rule at the input of a clock-pin buffer that the ECO added (ratio
+    286.9 on Metal3): the repair no longer puts diodes on clock nets, and
+    nothing yet reroutes such a net by a jumper. `signoff`'s antenna check
+    fails on it.
+  * `u_eq2`'s registers stand 0.017 ns before the top's at slow, outside
+    the 0.13 to 0.21 ns that the budgets assume, because the ECO buffered
+    its pin behind the trim buffer. 5a22ce2 keeps the trim to strong
+    buffers, and it has not been built yet.
 
   The top's figures in `runs/signoff.csv` are still release 1.0's, so its
   `record` check fails until a top without those misses is built and
-  recorded. The partition's figures are those of the candidate run.
-* The ECO counts an antenna diode as a fanout load, as OpenSTA does, while
-  `signoff` counts it as capacitance only. On the candidate's top it kept
-  round 2 of 4 with one "electrical miss" of its own count: 5 diodes on a
-  6-flop leaf of the register tree (`clknet_3_2_2_clk_regs`). `signoff`'s
-  electrical check passes it.
-* The partition's floorplan check on its final database reads 58.5% of
-  the core in cells against the placement limit of 58% (52% plus 6 points
-  of repair): the tree, the ECO's buffers and the diodes add area after
-  placement. The check is written for a placed level, where it passes
-  (`runs/floorplan_check_final.rst`).
+  recorded.
 * Mutant survivors that the bars allow are listed in `runs/bench_2.rst`
   and `runs/bench_3.rst`: six in the partition. The top's draw has one
   more, `u_arbiter.held[0]` stuck at 0. `make held_proof` proves by
