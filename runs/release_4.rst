@@ -154,6 +154,20 @@ antenna,electrical,slack,routing,placement`` (``runs/release_4/kgde_top_part.txt
     PASS  routing      6 of 6 items passed
     figures: ... cell_area_um2=3.8383e+05 wire_length_um=1.9273e+06 setup_slack_ns=0.15447 hold_slack_ns=0.05051
 
+Stricter antenna deck
+---------------------
+
+``make antenna_strict LEVEL=kgde_top`` on the top's merged GDS
+(``runs/release_4/kgde_top_antenna_strict.txt``) finds one gate above 200,
+against 17 in run 3, and none inside a partition::
+
+    ratio 281.2 at polygon: (2890.08,939.89;2890.08,940.63;2890.21,940.63;2890.21,939.89) (5 rules)
+    antenna_strict: 30 markers, 1 gates, 1 above 200
+
+The gate stands at the ECO's clock-pin buffer on ``clknet_3_4_2_clk_regs``
+(placed at 2889.36, 935.55 um), the net that ``signoff``'s antenna check
+fails above. On the partition's GDS the deck finds no marker.
+
 Flat timing
 -----------
 

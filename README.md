@@ -31,9 +31,10 @@ partition clocks at the top, the partition's ECO, the hand-off
 constraints, the crossing list and the floorplan check, and add a proof of
 the fit queue's holding slot. The RTL is unchanged. The last candidate run
 (`runs/release_4.rst`) built both levels with no antenna diode on a clock
-net and no gate above 200 in the stricter antenna deck on the partition,
-but its partition misses setup by 0.059 ns, so this state is not signed
-off.
+net, no gate above 200 in the stricter antenna deck inside the partitions
+(17 in run 3) and flat hold met, but its partition misses setup by
+0.059 ns and one top clock net breaks the antenna rule, so this state is
+not signed off.
 
 The RTL was frozen at 4c10554 and changed once after it, for idle power
 (`runs/idle_gating.rst`). Every figure below names the run that gave it.
@@ -124,7 +125,8 @@ signed off, and these items are open or listed:
     rule at the input of a clock-pin buffer that the ECO added (ratio
     286.9 on Metal3): the repair no longer puts diodes on clock nets, and
     nothing yet reroutes such a net by a jumper. `signoff`'s antenna check
-    fails on it.
+    fails on it, and it is the one gate above 200 (281.2) that the
+    stricter deck finds in the top's merged GDS.
   * `u_eq2`'s registers stand 0.017 ns before the top's at slow, outside
     the 0.13 to 0.21 ns that the budgets assume, because the ECO buffered
     its pin behind the trim buffer. 5a22ce2 keeps the trim to strong
