@@ -555,9 +555,16 @@ The RTL is frozen at commit 4c10554. After it, a change to ``rtl/`` needs a
 reason from a report, a review case or a failing test, written in its
 commit message and in the run record that shows it.
 
-One change followed the freeze: the top's clock gates (commit 118bb0a),
-whose reason is the idle power report of the first whole sign-off, 21.94%
-of the workload's power against 15% (``runs/idle_gating.rst``).
+Two changes followed the freeze. The first is the top's clock gates (commit
+118bb0a), whose reason is the idle power report of the first whole sign-off,
+21.94% of the workload's power against 15% (``runs/idle_gating.rst``).
+
+The second holds the history store's forwarding select in one register for
+each group of five mux bits, with a ninth copy for the write-back. Its reason
+is the partition's setup path from ``forward_s3`` into the FIR, which missed
+by 0.059 ns in candidate run 4, 0.98 ns of it in the select's buffer tree
+(``runs/eq_setup_trace.rst``). The function and the latency of 8 cycles are
+unchanged.
 
 Design for test
 ---------------

@@ -16,6 +16,10 @@ foreach module $::env(SYNTH_BLACKBOXES) { lappend blackboxes --blackboxed-module
 read_slang --top $top {*}$blackboxes -I $::env(RTL_INCLUDE) {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Hold registers that the RTL marks keep apart from their equals: the
+# forwarding select copies of the history store
+setattr -set keep 1 a:keep %ci1:+\[Q\] t:\$*dff* %i
+
 # List the synchronizers' first stages for scan stitching; the frontend
 # flattens, so they are found by kgde_sync's register name
 tee -q -o $out/synchronizers.txt select -list w:*.stage1 w:stage1
