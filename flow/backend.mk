@@ -7,7 +7,7 @@ export CTS_BUFFER_DISTANCE := 100
 export CTS_ARGUMENTS ?=
 
 # Timing repair after the tree and at global route
-export SETUP_MARGIN := 0.05
+export SETUP_MARGIN ?= 0.05
 export HOLD_MARGIN := 0.05
 export HOLD_DELAY_CELL := sg13g2_dlygate4sd1_1
 export HOLD_DELAY_SETUP := 0.6
