@@ -216,17 +216,58 @@ proc without_clock_nets {command} {
     return -options $options $result
 }
 
-# Count the antenna violations on clock nets, and name them
-proc clock_antenna_violations {} {
-    set count 0
+# Name the clock nets that break the antenna rule
+proc clock_antenna_nets {} {
+    set nets {}
     foreach net [clock_nets] {
         if {[$net getWire] eq "NULL"} continue
         if {[check_antennas -net [$net getName]]} {
             puts "antenna violation on clock net [$net getName]"
-            incr count
+            lappend nets $net
         }
     }
-    return $count
+    return $nets
+}
+
+# Count the antenna violations on clock nets
+proc clock_antenna_violations {} {
+    return [llength [clock_antenna_nets]]
+}
+
+# Reroute the block when a clock net breaks the antenna rule: clock nets
+# take no diode, and the global router adds jumpers only while no net is
+# detail routed. Every wire is dropped, the guides get jumpers and then
+# diodes off the clock nets, and the block is routed again.
+proc protect_clock_nets {route_arguments} {
+    set tries 0
+    while {[llength [set nets [clock_antenna_nets]]] && $tries < 2} {
+        puts "rerouting the block with jumpers for [llength $nets] clock nets"
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        repair_antennas $::env(DIODE_CELL) -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+        without_clock_nets {
+            repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+        }
+        global_connect
+        detailed_route {*}$route_arguments
+        set rounds 0
+        while {[without_clock_nets {check_antennas}] && $rounds < $::env(ANTENNA_ITERATIONS)} {
+            without_clock_nets {
+                repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+            }
+            global_connect
+            detailed_route {*}$route_arguments
+            incr rounds
+        }
+        incr tries
+    }
+    puts "clock nets rerouted with jumpers in $tries passes"
+    if {[llength $nets]} {
+        error "[llength $nets] clock nets break the antenna rule"
+    }
 }
 
 # Fail when an antenna diode stands on a clock net

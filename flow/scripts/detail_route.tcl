@@ -23,8 +23,8 @@ while {[without_clock_nets {check_antennas}] && $rounds < $::env(ANTENNA_ITERATI
     detailed_route {*}$arguments
     incr rounds
 }
+protect_clock_nets $arguments
 check_antennas -report_file $out/reports/antennas_detail_route.rpt
-puts "clock nets with antenna violations [clock_antenna_violations]"
 check_clock_diodes
 
 set violations [drt::detailed_route_num_drvs]

@@ -95,7 +95,8 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3
 detailed_placement
 
 # Give each clock pin that its tree net reaches too slowly a buffer beside
-# it; sign-off holds clock-pin slew at the typical corner to 150 ps
+# it. Sign-off holds clock-pin slew to 150 ps at the typical corner; the
+# limit is applied here at the slow corner, which covers it.
 set slow_clock_pins {}
 foreach pin [sta::all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $::env(CLOCK_PIN_SLEW)} {
@@ -194,7 +195,9 @@ puts "SRAM read buffers restored $read_buffers"
 # or removed there needs the net's global route, and rounds stopped on
 # nets that their fresh route did not reach (RSZ-0074, GRT-0703). A round
 # that still stops ends the rounds with the one before.
-set setup_options [expr {$round == 1 ? {} : {-skip_buffering -skip_buffer_removal -skip_gate_cloning}}]
+# Pin swaps too stay in round 1: in candidate run 4, rounds 4 to 6 swapped
+# the same pins back and forth (runs/release_4.rst).
+set setup_options [expr {$round == 1 ? {} : {-skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap}}]
 # A level may repair slew and load with a margin (ECO_SLEW_MARGIN and
 # ECO_CAP_MARGIN, in percent): new nets are timed from estimates, and at
 # the top a few pins that repair had met came out up to 7% over their
@@ -438,6 +441,11 @@ foreach read $read_pins {
 }
 puts [format "read buffers restored %d, farthest %.1f um from its pin" [llength $read_pins] $farthest]
 
+# The round's own estimate of setup at slow, after every edit: the routed
+# result is compared with it at the end of the round
+set estimate [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+puts [format "ECO round %d: estimated setup %.3f ns" $round $estimate]
+
 # Drop the wires of every net on a new, resized or moved cell, and of
 # each net whose pins changed: a pin swap or a new buffer changes only
 # connections
@@ -493,8 +501,8 @@ while {[without_clock_nets {check_antennas}] && $rounds < $::env(ANTENNA_ITERATI
     detailed_route {*}$arguments
     incr rounds
 }
+protect_clock_nets $arguments
 check_antennas -report_file $out/reports/antennas_eco_$round.rpt
-puts "clock nets with antenna violations [clock_antenna_violations]"
 check_clock_diodes
 
 set violations [drt::detailed_route_num_drvs]
@@ -523,8 +531,9 @@ set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 set misses [regexp -all {VIOLATED} $electrical]
 puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, electrical misses %d" $round $setup $hold $misses]
+puts [format "ECO round %d: routed setup %.3f ns against the estimate %.3f ns, gap %.3f ns" $round $setup $estimate [expr {$setup - $estimate}]]
 set score [open $out/eco_$round.score w]
-puts $score [list $setup $hold $misses]
+puts $score [list $setup $hold $misses $estimate]
 close $score
 if {($setup >= 0 && $hold >= 0 && $misses == 0) || $round == $::env(ECO_ROUNDS)} {
     keep_best_round $round

@@ -139,8 +139,8 @@ without_clock_nets {
 }
 check_placement -verbose
 global_connect
-check_antennas -report_file $out/reports/antennas_global_route.rpt
 puts "clock nets with antenna violations [clock_antenna_violations]"
+check_antennas -report_file $out/reports/antennas_global_route.rpt
 check_clock_diodes
 
 # Count the repair's diodes on nets that reach a partition pin
