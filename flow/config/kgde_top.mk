@@ -72,7 +72,11 @@ export SUPPLY_PIN_LAYER := TopMetal2
 export SCAN_DOMAINS := clk:24-29 ring_clk:30
 export CASE_PORTS := scan_en scan_mode
 
-# Clock tree: the SRAMs' clock pins are moved up the tree to this offset
+# Clock tree: leaf wires longer than this (um) are split by buffers; on the
+# extracted wires of candidate run 4 every pin within 600 um of its buf_16
+# read at most 0.146 ns at slow
+export CTS_LEAF_WIRE_LENGTH := 500
+# The SRAMs' clock pins are moved up the tree to this offset
 # from the registers' mean arrival at the slow corner, in ns
 export MACRO_CLOCK_OFFSET := -0.6
 # and each partition pin is delayed until the middle of the partition's

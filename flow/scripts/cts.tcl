@@ -13,6 +13,13 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
     {*}$::env(CTS_ARGUMENTS)
+
+# Split long leaf wires where the level asks: at the top, trees that the
+# builder did not cluster sent a buf_16 up to 1.3 mm to a single register,
+# whose pin slew only an ECO buffer then met (runs/top_clock_pins.rst)
+if {[info exists ::env(CTS_LEAF_WIRE_LENGTH)]} {
+    repair_clock_nets -max_wire_length $::env(CTS_LEAF_WIRE_LENGTH)
+}
 report_cts
 
 # Legalize the tree's buffers and join them to the supplies
