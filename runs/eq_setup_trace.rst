@@ -345,9 +345,11 @@ The following changes were made on this trace:
   write-back copy), so that no buffer tree stands between the select and
   the mux. Synthesis keeps the copies apart (``keep``, applied to the flops
   in ``flow/synth.tcl``).
-* The partition routes signals from Metal2 up, so that no global route is
-  timed on Metal1, and its repairs after the tree, at global route and in
-  the ECO aim at a setup margin of 0.10 ns instead of 0.05 ns.
+* The partition routes its clock nets from Metal2 up, so that no clock
+  route is timed on Metal1, and its repairs after the tree, at global
+  route and in the ECO aim at a setup margin of 0.10 ns instead of
+  0.05 ns. Signals from Metal2 up were tried first: the global route then
+  overflowed at the SRAMs' edges (162 overflows, 109 of them on Metal5).
 * ECO rounds after the first no longer swap pins, and each round reports
   its own estimate of setup next to the routed result.
 

@@ -170,6 +170,15 @@ proc report_clock_groups {clock} {
     }
 }
 
+# Set the routing layers, with the clock nets' own where the level gives them
+proc set_route_layers {} {
+    set clock {}
+    if {[info exists ::env(CLOCK_LAYERS)]} {
+        set clock [list -clock $::env(CLOCK_LAYERS)]
+    }
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) {*}$clock
+}
+
 # Clock nets: those that CTS and the ports mark, and any that reaches a
 # clock pin
 proc clock_nets {} {

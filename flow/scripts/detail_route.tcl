@@ -8,7 +8,7 @@ if {![grt::have_routes]} {
 }
 
 # Route on the signal layers
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_route_layers
 set arguments [list -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1 \
     -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/maze.log]
 detailed_route {*}$arguments

@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 # Route globally afresh: the stored routes miss the antenna diodes' pins,
 # on which repair stops (RSZ-0074), and without a router in the session
 # every net change crashes in its callback
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_route_layers
 foreach adjustment $::env(ECO_ROUTE_ADJUSTMENTS) {
     lassign [split $adjustment :] layer value
     set_global_routing_layer_adjustment $layer $value

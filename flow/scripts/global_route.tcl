@@ -7,7 +7,7 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
 # Set the layers and their adjustments
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_route_layers
 foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
     lassign [split $adjustment :] layer value
     set_global_routing_layer_adjustment $layer $value
