@@ -88,9 +88,11 @@ export BLOCK_CLOCK_OFFSET := -0.17
 # to 0.12 ns earlier at slow. The ECO sizes the trim on the routed wires.
 export BLOCK_CLOCK_ESTIMATE_SHIFT := 0.10
 export BLOCK_CLOCK_TOLERANCE := 0.02
-# The buffer at the pin is strong: a buf_4 there left the pin's slew over
-# the ECO's clock-pin limit, and the ECO put another buffer in front of it
-export BLOCK_CLOCK_TRIM_CELLS := sg13g2_buf_8 sg13g2_buf_16
+# The buffer at the pin is a buf_16: a buf_4 (candidate run 4) and a buf_8
+# (candidate run 5, u_eq3) there left the pin's slew over the ECO's
+# clock-pin limit at slow, and the ECO put another buffer in front of it,
+# which the trim's resizing then could not use
+export BLOCK_CLOCK_TRIM_CELLS := sg13g2_buf_16
 export BLOCK_CLOCK_DRIVER_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Timing repair: the partitions count as macros in the utilization, and a
