@@ -345,11 +345,12 @@ The following changes were made on this trace:
   write-back copy), so that no buffer tree stands between the select and
   the mux. Synthesis keeps the copies apart (``keep``, applied to the flops
   in ``flow/synth.tcl``).
-* The partition routes its clock nets from Metal2 up, so that no clock
-  route is timed on Metal1, and its repairs after the tree, at global
-  route and in the ECO aim at a setup margin of 0.10 ns instead of
-  0.05 ns. Signals from Metal2 up were tried first: the global route then
-  overflowed at the SRAMs' edges (162 overflows, 109 of them on Metal5).
+* The partition routes its clock nets from Metal3 up, so that no clock
+  route is timed on Metal1 or Metal2. Signals from Metal2 up were tried
+  first, and the global route then overflowed at the SRAMs' edges (162
+  overflows, 109 of them on Metal5). A setup margin of 0.10 ns for the
+  repairs was tried and taken back: with it the incremental global route
+  after the repairs stalled in three builds (``runs/release_5.rst``).
 * ECO rounds after the first no longer swap pins, and each round reports
   its own estimate of setup next to the routed result.
 

@@ -44,16 +44,14 @@ export PIN_LAYERS_HORIZONTAL := Metal3 Metal5
 export PIN_LAYERS_VERTICAL := Metal2 Metal4
 
 # Routing layers
-# Clock nets route from Metal2 up. Global routes on Metal1 were timed at its
-# 8.5 ohm/um, so the SRAM clock read 1.07 ns late at global route in
-# candidate run 4 and the repairs there worked against a clock that the
-# detailed routes did not have (runs/eq_setup_trace.rst). Signals keep
-# Metal1: without it the global route overflowed at the SRAMs' edges.
+# Clock nets route from Metal3 up. Global routes on Metal1 were timed at its
+# 8.5 ohm/um, so the SRAM clock and the port registers' tree read 0.5 to
+# 1.2 ns late at global route and the repairs there worked against clocks
+# that the detailed routes did not have (runs/eq_setup_trace.rst,
+# runs/release_5.rst). Signals keep Metal1: without it the global route
+# overflowed at the SRAMs' edges.
 export SIGNAL_LAYERS := Metal1-Metal5
-export CLOCK_LAYERS := Metal2-Metal5
-
-# Setup margin of the repairs after the tree, at global route and in the ECO
-export SETUP_MARGIN := 0.10
+export CLOCK_LAYERS := Metal3-Metal5
 
 # Power grid: rails, straps as layer:width:pitch:offset:spacing in um, the layer
 # pairs joined by vias, and the supply pins on the top strap layer.

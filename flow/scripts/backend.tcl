@@ -246,10 +246,11 @@ proc clock_antenna_violations {} {
 # Reroute the block when a clock net breaks the antenna rule: clock nets
 # take no diode, and the global router adds jumpers only while no net is
 # detail routed. Every wire is dropped, the guides get jumpers and then
-# diodes off the clock nets, and the block is routed again.
+# diodes off the clock nets, and the block is routed again, once: a
+# second pass on the partition found the same net and no jumper for it.
 proc protect_clock_nets {route_arguments} {
     set tries 0
-    while {[llength [set nets [clock_antenna_nets]]] && $tries < 2} {
+    while {[llength [set nets [clock_antenna_nets]]] && $tries < 1} {
         puts "rerouting the block with jumpers for [llength $nets] clock nets"
         foreach net [[ord::get_db_block] getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} {
