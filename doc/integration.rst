@@ -74,7 +74,7 @@ Statement                      What it counts
 =============================  ===================================================
 
 Every input except ``clk`` has a diode inside (``port_diode_*``), placed
-at the pin before global routing. A checker such as OpenROAD's credits a
+in the free site nearest the pin after the global route's repairs. A checker such as OpenROAD's credits a
 pin's stated diffusion from the pin's own layer up, so the abstract states
 a diode or driver only where the partition's wire reaches it without
 climbing above the pin's layer. Where the wire joins it higher, a gate
@@ -85,7 +85,11 @@ pin, if your wire reaches it over a long run. When the abstract is
 written, the flow lists the diffusion it left out, and it counts the
 figures of eight pins a second time from the routed DEF, which must agree
 within 2%. ``clk`` has no diode, since a diode on a clock net loads and
-skews the tree, and neither level carries a diode on any clock net.
+skews the tree, and neither level carries a diode on any clock net. Clock
+nets meet the rule by their layers and jumpers instead. Inside the
+partition they route from Metal3 up, and a stage whose detailed route
+leaves a clock net over the rule routes the block again from jumpered
+guides, and fails if the net still breaks it.
 
 The kit's SRAM LEFs state each input's own antenna ratio inside the macro
 (``ANTENNAMAXAREACAR``, up to 82.4 on the dual-port macro), which
@@ -109,9 +113,11 @@ clock insertion``), besides the earliest register and the latest SRAM
 clock pin that its clock-tree paths give. The top's tree drives each
 partition pin early by that mean, less the offset that the partition's
 port budgets assume: the partition's registers stand 0.17 ns before the
-top's at slow, within 0.02 ns. A buffer at each partition pin, sized with
-the tree buffer that drives it, sets the offset after the tree, and the
-ECO sizes the pair again on the extracted wires. The tree also clocks each
+top's at slow, within 0.02 ns. A buf_16 at each partition pin, with the
+tree buffer that drives it sized to suit, sets the offset after the tree,
+and the ECO sizes the driver again on the extracted wires. The tree splits
+every leaf wire longer than 500 um, so that a register's clock pin meets
+the 0.15 ns slew limit without a buffer from the ECO. The tree also clocks each
 estimate store 0.6 ns before the mean arrival at the top's registers.
 
 ``ring_clk`` (25 MHz) is asynchronous to ``clk``. It has a tree of its own

@@ -253,3 +253,30 @@ named in the first column.
      - 0
      - not run
      - 351,511 and 383,827
+   * - ``eq_setup_trace.rst``
+     - kgde_eq
+     - trace of run 4's setup path and of its detailed-route miss
+     - -0.059 (final), -0.876 (detailed route)
+     - -0.088
+     - not timed
+     - 0
+     - not run
+     - 351,511
+   * - ``top_clock_pins.rst``
+     - kgde_top
+     - clock-pin slew of run 4's top by stage, and a tree trial
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 383,827
+   * - ``release_5.rst``
+     - both
+     - partition of 700572b's flow to GDS, its global and detailed route and ECO by hand; top of 11b7d73 on run 4's partition
+     - partition +0.052 (flow), top +0.149 (flow and sign-off, part)
+     - 0.000
+     - partition +0.074, top +0.051; flat +0.050 (fast)
+     - 0
+     - partition clean (sign-off); top not run
+     - 349,283 and 385,219

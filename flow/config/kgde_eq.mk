@@ -22,6 +22,10 @@ export MACRO_LIBERTY := $(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lib/$(m)_$(SRAM
 export UTILIZATION := 0.52
 export ASPECT_RATIO := 1.6
 export CORE_MARGIN := 10.08
+# Outline frozen at the goal's 1448.16 x 907.20 um: sized from the netlist,
+# the select copies of the history store took the die one site wider, over
+# the 1,315,000 um2 goal (runs/release_5.rst)
+export DIE_SIZE := 1448.16 907.20
 
 # Macro column from the north, as instance path and orientation
 export MACRO_COLUMN := u_history.u_h0:R0 u_history.u_h1:MX u_taps.u_t0:R0 u_taps.u_t1:MX

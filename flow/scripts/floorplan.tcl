@@ -72,6 +72,13 @@ if {$::env(BLOCKS) eq ""} {
     set least_height [expr {($core_width + 2.0 * $margin_x) / $::env(ASPECT_LIMIT) - 2.0 * $margin_y}]
     set core_height [expr {max($core_height, $least_height)}]
 }
+# Hold a frozen outline where the level gives one: its die is a goal, so a
+# grown netlist raises the utilization instead of the die
+if {[info exists ::env(DIE_SIZE)]} {
+    lassign $::env(DIE_SIZE) frozen_width frozen_height
+    set core_width [expr {$frozen_width - 2.0 * $margin_x}]
+    set core_height [expr {$frozen_height - 2.0 * $margin_y}]
+}
 set core_width [snap_up $core_width $site_width]
 set core_height [snap_up $core_height $row_height]
 set die_width [expr {$core_width + 2.0 * $margin_x}]

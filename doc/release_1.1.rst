@@ -1,0 +1,176 @@
+Release 1.1 (draft)
+===================
+
+Release 1.1 of Kyoto-GDE keeps the design of release 1.0, four placements of
+the equalizer partition ``kgde_eq`` in the top ``kgde_top``, with the same
+ports, function and latency. It changes how both levels are protected
+against antenna damage, how the top's tree clocks the partitions, the
+partition's setup path and the views that you receive.
+
+Status
+------
+
+Release 1.1 is not marked. Release 1.0, commit 6ac38f5, remains the
+signed-off release (``doc/release_1.0.rst``, ``runs/release_2.rst``). The
+release run of 1.1 has not run. It will be one ``make signoff`` on a fresh
+clone of the chosen commit, with an empty ``build/``, that passes every step
+and records the figures of both levels in ``runs/signoff.csv``. The commit
+and every figure of that run are still to come. ``make signoff`` now has 17
+steps, since the stricter antenna deck runs on both levels.
+
+==========================  ========================================  ===============
+Step                        Release 1.0 (``runs/release_2.rst``)      1.1 release run
+==========================  ========================================  ===============
+``kgde_eq`` sign-off        SIGNOFF PASS, 30 checks                   not run
+``kgde_top`` sign-off       SIGNOFF PASS, 31 checks                   not run
+flat timing                 least setup +0.051, hold +0.049 ns        not run
+flat IR drop                worst 0.91% against 3% per rail           not run
+idle power                  14.44% against 15%                        not run
+scan shift                  6 chains and 31 chains                    not run
+four-state run              no control output unknown                 not run
+clock-pin slew              worst 0.088 ns at slow                    not run
+outline                     1.596:1 and 1.249:1, 39.84 um channels    not run
+stricter antenna deck       not a step, six gates above 200 at top    not run
+hand-off                    22 files with their manifest              not run
+==========================  ========================================  ===============
+
+Changes since release 1.0
+-------------------------
+
+No candidate run has built every change. Run 3 (``runs/release_3.rst``,
+commit e0c6223) and run 4 (``runs/release_4.rst``, partition of 1058e56 and
+a top built by hand on it) built the earlier ones. Run 5
+(``runs/release_5.rst``) built the top's changes on run 4's partition and
+took the partition's to detailed routing.
+
+**Hand-off.** The hand-off SDC files are flat (542789f). ``make handoff``
+writes back each project SDC as sign-off reads it, in plain commands, and
+reads every file back from the hand-off folder alone with any ``source``
+refused (``doc/integration.rst``, Hand-off constraints). The partition's LEF
+carries antenna figures for every signal pin (2a54850, 2970c91), first
+written for all 208 pins in run 3. Each partition timing view notes its
+registers' mean clock insertion at its head (e2b7dc9), which the top's clock
+trim read in run 4. The hand-off step did not run in run 3 or run 4, so the
+flat files and their readback are not yet shown on a 1.1 build.
+
+**Antenna protection.** The stricter deck flagged six gates in release
+1.0's top (``runs/antenna_trace.rst``) and 17 gates inside the partitions
+of run 3's merged GDS, worst 836.2, each a hold cell behind a Metal2 input
+whose diode joined on Metal3 or Metal4 (``runs/antenna_top_trace.rst``).
+The flow now reads cell and macro LEFs through copies that count each
+view's own metal, and the top no longer puts a diode beside every partition
+pin (2a54850, built in run 3). Every partition input except ``clk`` has a
+port diode in the free site nearest its pin, placed after the global
+route's repairs without legalization (e2b7dc9, c4bf0f8, 1058e56). The
+abstract states an input's diode only where the partition's wire joins it
+on the pin's layer or below, and otherwise states a bare gate whose own
+ratio is the inside metal below the diode's layer (2970c91). The repair
+keeps diodes off clock nets. In run 4, 97 of the 139 diode inputs read as
+bare gates (own ratio at most 151.7), neither level held a diode on a clock
+net, and the stricter deck found no gate above 200 inside a partition. A
+clock net that breaks the rule after detailed routing or an ECO round now
+makes the stage route the block again from jumpered guides, once, and the
+stage fails if the net stays over (7f00ff0, 700572b). On run 4's top a
+trial of that step cleared ``clknet_3_4_2_clk_regs``. In run 5's top no
+clock net broke the rule, ``signoff``'s antenna check passed and the
+stricter deck found no marker.
+
+**Partition clocks and flat hold.** In run 3 the partitions' registers stood
+0.20 to 0.50 ns before the top's at slow (``runs/clock_offsets.rst``), and
+flat hold missed by 0.026 ns at fast (``runs/release_3.rst``). After the
+tree, the top now buffers each partition ``clk`` pin and sizes that buffer
+with its driver until the partition's registers stand 0.17 ns early at slow,
+within 0.02 ns. The ECO sizes the pair again at the end of its first round
+(e2b7dc9, 07ec88a, 5a22ce2). In run 4 (``runs/release_4.rst``) flat hold
+passed at every corner, least +0.039 ns at fast, with ``u_eq0``, ``u_eq1``
+and ``u_eq3`` at -0.155, -0.155 and -0.140 ns at slow. ``u_eq2`` stood at
+-0.017 ns because the ECO added a buffer in front of its ``sg13g2_buf_4``
+trim. In run 5, with buf_8 and buf_16 trims (5a22ce2), ``u_eq0`` to
+``u_eq2`` stood at -0.166 to -0.172 ns and flat hold passed at every
+corner (+0.050 ns at fast), but ``u_eq3``'s buf_8 met the same ECO buffer
+and stood at -0.082 ns. 2232f24 keeps a buf_16 at every pin and has not
+been built.
+
+**Floorplan check.** On release 1.0's routed top the check failed ``spine
+height`` and ``partition chains``, because it counted fillers as cells and
+diodes as scan loads. It now leaves both out (2dfc56f). After placement it
+holds the die and core to ``floorplan.odb`` and reports the utilization by
+part without judging it (dfd7e6b). ``runs/floorplan_check_final.rst`` shows
+it on the 1.0 and run 3 builds, and the partition's final database of run 4
+passed 27 items. ``make signoff`` still does not run it.
+
+**Partition setup.** Run 4's partition missed setup by 0.059 ns from
+``u_history.forward_s3_reg`` into the FIR, 0.98 ns of it in a 31-buffer
+select tree (``runs/eq_setup_trace.rst``). The history store now holds the
+forwarding select in eight copies, one for each group of five mux bits,
+with ``forward_s3`` kept for the write-back (acd4a02). The partition routes
+its clock nets from Metal3 and keeps Metal1 for signals (700572b), because
+the global route's Metal1 estimate had put the SRAM clock 1.07 ns late, and
+ECO rounds after the first no longer swap pins (7f00ff0). A 0.10 ns repair
+margin (dee8a63) stalled the global route and was taken back. In run 5 the
+select's path lost 0.7 ns, and the FIR stage stood at +0.081 ns on the
+final partition, whose worst path (+0.052 ns) is in the tap store.
+
+**Top clock tree.** Run 4's ECO buffered a register 1,312 um from its leaf
+buffer on ``clknet_3_4_2_clk_regs``, and that buffer's input broke the
+antenna rule (``runs/top_clock_pins.rst``). The tree now splits leaf wires
+longer than 500 um (``CTS_LEAF_WIRE_LENGTH``, 11b7d73). A tree trial on
+placement estimates in the same record took the worst register clock pin
+from 0.553 to 0.134 ns by the estimate, with 48 buffers. In run 5 it
+split 26 wires, and the ECO added no buffer on a register tree (nine in
+run 4).
+
+Compatibility
+-------------
+
+=====================  ===================================================
+View                   Change from release 1.0
+=====================  ===================================================
+Ports                  None. The one RTL change (acd4a02) is inside
+                       ``kgde_eq_history``, and ``doc/interface.rst``
+                       changed only in table layout.
+LEF                    Antenna statements on every signal pin. Pin layers
+                       and pitch are unchanged. The die is sized from the
+                       synthesized area, so the outline of the 1.1 build
+                       is confirmed by the release run.
+Liberty                One comment line at the head of each view, giving
+                       the registers' mean clock insertion.
+SDC                    Flat, with no ``source`` line and no
+                       ``at_mean_arrival``, and a ``set_units`` line at the
+                       head of each file.
+Reports                The flat timing and flat IR reports join the
+                       hand-off and its manifest.
+Netlist                Inverted flops carry their RTL register's name
+                       (6d434eb).
+=====================  ===================================================
+
+You must protect each partition input that the abstract states as a bare
+gate on your side of the edge if your wire reaches it over a long run
+(``doc/integration.rst``, Antenna figures). The reference pins and mean
+arrivals of the 1.1 SDC files will come from the release run.
+
+Known open items
+----------------
+
+These items stand in ``signoff/pending`` and the README, from run 5
+(``runs/release_5.rst``).
+
+* The partition of the current RTL passed 28 of ``signoff``'s checks in
+  run 5 (setup +0.052 ns) and failed its die-area goal by one site column,
+  which the frozen outline (``DIE_SIZE``) now holds. Its FIR stage stands
+  at +0.081 ns, short of +0.10 ns. The top has not been built on it, so
+  flat setup still shows run 4's partition miss (-0.059 ns).
+* The partition's port registers stood 0.490 ns late on their tree in run
+  5's final partition, against the flow's limit of 0.5 ns.
+* ``u_eq3`` stood 0.082 ns early at slow in run 5's top, outside the 0.13
+  to 0.21 ns that the port budgets assume. The buf_16 trim is not built.
+* ``runs/signoff.csv`` holds release 1.0's top figures, and the top's
+  ``record`` check has not run on a 1.1 top.
+* The mutant survivors of release 1.0 remain. ``make held_proof`` proves
+  that ``u_arbiter.held`` is never set at ``CORRELATORS`` = 1
+  (``runs/held_proof.rst``).
+* The 40 um channel rule runs in ``make selftest LEVEL=kgde_top``, not in
+  CI, and the hand-off's readback compares constraints only.
+* ``signoff``'s notes on what it leaves out still apply
+  (``runs/release_2.rst``), except that the top's antenna check now reads
+  the partition inputs' figures from the abstract (``runs/release_3.rst``).

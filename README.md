@@ -27,17 +27,20 @@ run's figures.
 
 The commits since then prepare release 1.1, which is not yet marked. They
 change the antenna repair, the partition's port diodes and abstract, the
-partition clocks at the top, the partition's ECO, the hand-off
-constraints, the crossing list and the floorplan check, and add a proof of
-the fit queue's holding slot. The RTL is unchanged. The last candidate run
-(`runs/release_4.rst`) built both levels with no antenna diode on a clock
-net, no gate above 200 in the stricter antenna deck inside the partitions
-(17 in run 3) and flat hold met, but its partition misses setup by
-0.059 ns and one top clock net breaks the antenna rule, so this state is
-not signed off.
+partition clocks at the top, the top's clock tree, the partition's clock
+routing layers and ECO, the hand-off constraints, the crossing list and
+the floorplan check, and add a proof of the fit queue's holding slot. The
+last candidate run (`runs/release_5.rst`) built the top with the clock-tree
+and antenna fixes: `signoff`'s antenna, slack, clocks, electrical, routing
+and placement checks passed on it, the stricter antenna deck found no
+marker, and flat hold passed at every corner. The partition of the current RTL passed 28
+of `signoff`'s checks and failed its die-area goal by one site column,
+which the frozen outline now holds. That top stands on run 4's partition,
+and no single `make` run has built this state, so it is not signed off.
 
-The RTL was frozen at 4c10554 and changed once after it, for idle power
-(`runs/idle_gating.rst`). Every figure below names the run that gave it.
+The RTL was frozen at 4c10554 and changed twice after it, for idle power
+(`runs/idle_gating.rst`) and for the partition's setup path through the
+history store's forwarding select (`runs/eq_setup_trace.rst`). Every figure below names the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,8 +73,8 @@ sign the design off. The project writes no copy of its checks.
 
 The test command is `make ci`. `.ci/run` installs what the project's own
 scripts need and calls it on a clean checkout. A run from a clean clone of
-commit c4bf0f8 with an empty home folder passed every step in 15 minutes
-55 seconds on 15 cores, beside other runs.
+commit 700572b with an empty home folder passed every step in 14 minutes
+3 seconds on 15 cores, beside other runs.
 
 | Command | What it does |
 |---|---|
@@ -112,29 +115,35 @@ or `signoff` asks for is open in it. The commits since then are not yet
 signed off, and these items are open or listed:
 
 * Release 1.1 is not marked. Its last candidate run
-  (`runs/release_4.rst`) built both levels with the fixes for the
-  stricter antenna deck, the partition clocks and clock-net diodes, and
-  these items stay open, listed in `signoff/pending`:
-  * The partition misses setup by 0.059 ns at slow on
-    `u_history.forward_s3_reg` to `u_fir.real_low_s4[0][45]_reg`, the path
-    that bound every earlier run (+0.046 ns in run 3). The ECO timed each
-    of its later repairs at +0.054 ns and lost 0.11 to 0.16 ns once the
-    nets were rerouted. Flat timing fails setup by the same path; it
-    passes hold everywhere (+0.039 ns at fast, -0.026 ns in run 3).
-  * One clock net of the top, `clknet_3_4_2_clk_regs`, breaks the antenna
-    rule at the input of a clock-pin buffer that the ECO added (ratio
-    286.9 on Metal3): the repair no longer puts diodes on clock nets, and
-    nothing yet reroutes such a net by a jumper. `signoff`'s antenna check
-    fails on it, and it is the one gate above 200 (281.2) that the
-    stricter deck finds in the top's merged GDS.
-  * `u_eq2`'s registers stand 0.017 ns before the top's at slow, outside
-    the 0.13 to 0.21 ns that the budgets assume, because the ECO buffered
-    its pin behind the trim buffer. 5a22ce2 keeps the trim to strong
-    buffers, and it has not been built yet.
-
-  The top's figures in `runs/signoff.csv` are still release 1.0's, so its
-  `record` check fails until a top without those misses is built and
-  recorded.
+  (`runs/release_5.rst`) leaves these items open; those that fail a check
+  are listed in `signoff/pending`:
+  * The partition's FIR stage does not yet carry its margin. The forwarding
+    select now has a register for each group of five mux bits, which took
+    0.7 ns out of the select's path, but placement spent most of it on the
+    wire from the history's capture registers to the Booth cells. On the
+    partition of run 5 (clock nets from Metal3) the stage stands at
+    +0.081 ns at slow, short of +0.10 ns, and the partition's worst path,
+    +0.052 ns, is in the tap store. Its ECO rounds 1 and 2 missed their own
+    estimates by 0.138 and 0.073 ns. The top has not been built on this
+    partition, so flat setup still shows run 4's partition miss
+    (-0.059 ns).
+  * The partition's port registers stand late on their tree: 0.490 ns
+    off the mean once routed on run 5's final partition, against the flow's
+    limit of 0.5 ns (0.310 ns in run 4). The tree is balanced on placement
+    estimates, which miss the trunk's detour around the SRAM column.
+  * The partition's die came out one site column over its goal in run 5
+    (1,315,077 um2 against 1,315,000), because the core is sized from the
+    synthesized area. `DIE_SIZE` now holds the outline at 1448.16 x 907.20
+    um; that has run through the floorplan only.
+  * The top's trim at `u_eq3` left it 0.082 ns early at slow, outside the
+    0.13 to 0.21 ns that the budgets assume, because the ECO buffered a
+    buf_8 trim buffer. 2232f24 keeps a buf_16 at every pin and is not built.
+  * The top's figures in `runs/signoff.csv` are still release 1.0's. Those
+    that run 5 measured lie within 2% of them, but its `record` check has
+    not run.
+  * A clock net over the antenna rule after detailed routing makes the
+    stage route the whole block again (85 minutes at 4 threads on the top's
+    trial), and a net for which the router finds no jumper then fails it.
 * Mutant survivors that the bars allow are listed in `runs/bench_2.rst`
   and `runs/bench_3.rst`: six in the partition. The top's draw has one
   more, `u_arbiter.held[0]` stuck at 0. `make held_proof` proves by
