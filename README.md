@@ -33,14 +33,15 @@ the floorplan check, and add a proof of the fit queue's holding slot. The
 last candidate run (`runs/release_5.rst`) built the top with the clock-tree
 and antenna fixes: `signoff`'s antenna, slack, clocks, electrical, routing
 and placement checks passed on it, the stricter antenna deck found no
-marker, and flat hold passed at every corner. The partition of the current RTL passed 28
-of `signoff`'s checks and failed its die-area goal by one site column,
-which the frozen outline now holds. That top stands on run 4's partition,
+marker, and flat hold passed at every corner. The partition of the
+current RTL passed 28 of `signoff`'s checks and failed its die-area goal
+by one site column, which the frozen outline now holds. That top stands on run 4's partition,
 and no single `make` run has built this state, so it is not signed off.
 
 The RTL was frozen at 4c10554 and changed twice after it, for idle power
 (`runs/idle_gating.rst`) and for the partition's setup path through the
-history store's forwarding select (`runs/eq_setup_trace.rst`). Every figure below names the run that gave it.
+history store's forwarding select (`runs/eq_setup_trace.rst`). Every
+figure below names the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -73,8 +74,8 @@ sign the design off. The project writes no copy of its checks.
 
 The test command is `make ci`. `.ci/run` installs what the project's own
 scripts need and calls it on a clean checkout. A run from a clean clone of
-commit 700572b with an empty home folder passed every step in 14 minutes
-3 seconds on 15 cores, beside other runs.
+commit c7a32f3 with an empty home folder passed every step in 12 minutes
+54 seconds on 15 cores, beside other runs.
 
 | Command | What it does |
 |---|---|
