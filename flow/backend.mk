@@ -34,6 +34,10 @@ export ROUTE_CONGESTION_ITERATIONS := 20
 export DIODE_CELL := sg13g2_antennanp
 export ANTENNA_ITERATIONS := 5
 export ANTENNA_MARGIN := 10
+# A clock net that its routes leave over the antenna rule gets this buffer
+# beside each gate over the rule, before the block is routed again: its
+# input gate is 3.6 times a clock gate's and 6 times a flop's clock pin
+export CLOCK_ANTENNA_BUFFER := sg13g2_buf_16
 
 # Detailed routing
 export ROUTE_END_ITERATION := 64

@@ -246,20 +246,127 @@ proc clock_antenna_violations {} {
     return [llength [clock_antenna_nets]]
 }
 
+# The gates that the antenna checker finds over the rule on one net, by
+# the name of their pin as the database spells it
+proc antenna_violating_gates {net report} {
+    file delete -force $report
+    check_antennas -net [$net getName] -report_file $report
+    if {![file exists $report]} {
+        error "check_antennas wrote no report for [$net getName]"
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set gates {}
+    set pin {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[string match "*(VIOLATED)*" $line]} {
+            if {$pin eq {}} {
+                error "antenna report of [$net getName]: a violation before any pin"
+            }
+            if {$pin ni $gates} {
+                lappend gates $pin
+            }
+        }
+    }
+    return $gates
+}
+
+# Put a buffer beside each gate that a clock net's routes leave over the
+# antenna rule, so that the net's long wire ends at the buffer's input,
+# CLOCK_ANTENNA_BUFFER's larger gate, and the gate's own wire is short.
+# A leaf net of release run 8's top climbed above its long Metal5 run
+# towards its driver, so the run hung on one clock-gate pin alone (ratio
+# 257.8 against 200); the global router's jumpers then saw one such net
+# and added none, and a reroute cannot be held to a shape
+# (runs/release_8.rst). Legalizes the buffers with every other cell
+# held, and returns how many it added.
+proc buffer_clock_antenna_gates {nets} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set added {}
+    foreach net $nets {
+        set gates [antenna_violating_gates $net $::out/reports/clock_antenna_gates.rpt]
+        if {![llength $gates]} {
+            error "clock net [$net getName] breaks the antenna rule, and its report names no gate"
+        }
+        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $gates} continue
+            lassign [$iterm getAvgXY] found x y
+            # The tool appends a count to the names given
+            set inserted [insert_buffer -buffer_cell $::env(CLOCK_ANTENNA_BUFFER) -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clock_antenna_buffer_ -net_name clock_antenna_net_]
+            set inst [$block findInst [get_full_name $inserted]]
+            if {$inst eq "NULL"} {
+                error "clock antenna buffer [get_full_name $inserted] not found"
+            }
+            puts [format "clock antenna: %s on %s buffered by %s at %.1f %.1f um" [get_full_name $pin] [$net getName] \
+                [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            lappend added $inst
+        }
+    }
+    if {![llength $added]} {
+        error "no gate of [llength $nets] clock nets over the antenna rule was found to buffer"
+    }
+
+    # Legalize the new buffers alone
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    return [llength $added]
+}
+
 # Reroute the block when a clock net breaks the antenna rule: clock nets
 # take no diode, and the global router adds jumpers only while no net is
-# detail routed. Every wire is dropped, the guides get jumpers and then
-# diodes off the clock nets, and the block is routed again, once: a
-# second pass on the partition found the same net and no jumper for it.
-proc protect_clock_nets {route_arguments} {
+# detail routed. The gates over the rule get a buffer each first, and the
+# nets are routed globally again with the level's adjustments
+# (ADJUSTMENTS names the variable). Every wire is dropped, the guides get
+# jumpers and then diodes off the clock nets, and the block is routed
+# again, once: a second pass on the partition found the same net and no
+# jumper for it.
+proc protect_clock_nets {route_arguments {adjustments ROUTE_ADJUSTMENTS}} {
     set tries 0
     while {[llength [set nets [clock_antenna_nets]]] && $tries < 1} {
-        puts "rerouting the block with jumpers for [llength $nets] clock nets"
+        # Insert the buffers while the placer can still be run on a legal
+        # placement: it has to run once in the session before insert_buffer
+        # at a location
+        set locked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set buffers [buffer_clock_antenna_gates $nets]
+        puts "rerouting the block with jumpers for [llength $nets] clock nets, $buffers gates buffered"
         foreach net [[ord::get_db_block] getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
+        foreach adjustment $::env($adjustments) {
+            lassign [split $adjustment :] layer value
+            set_global_routing_layer_adjustment $layer $value
+        }
+        global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
         repair_antennas $::env(DIODE_CELL) -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
         without_clock_nets {
             repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)

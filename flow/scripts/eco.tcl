@@ -530,7 +530,7 @@ while {[without_clock_nets {check_antennas}] && $rounds < $::env(ANTENNA_ITERATI
     detailed_route {*}$arguments
     incr rounds
 }
-protect_clock_nets $arguments
+protect_clock_nets $arguments ECO_ROUTE_ADJUSTMENTS
 check_antennas -report_file $out/reports/antennas_eco_$round.rpt
 check_clock_diodes
 

@@ -18,7 +18,7 @@ puts "clock nets over the antenna rule before: [clock_antenna_violations]"
 
 # Reroute and check
 set arguments [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1 -output_drc $out/reports/reroute_trial_drc.rpt]
-protect_clock_nets $arguments
+protect_clock_nets $arguments ECO_ROUTE_ADJUSTMENTS
 puts "clock nets over the antenna rule after: [clock_antenna_violations]"
 puts "nets over the antenna rule after: [check_antennas]"
 puts "router violations [drt::detailed_route_num_drvs]"
