@@ -87,12 +87,18 @@ figures of eight pins a second time from the routed DEF, which must agree
 within 2%. ``clk`` has no diode, since a diode on a clock net loads and
 skews the tree, and neither level carries a diode on any clock net. Clock
 nets meet the rule by their layers and jumpers instead. Inside the
-partition they route from Metal3 up, and a stage whose detailed route
-leaves a clock net over the rule routes the block again from jumpered
-guides, and fails if the net still breaks it. Metal5 is the partition's
-top clock layer, so a clock wire there gets no jumper; the tree stage
-therefore keeps long clock wires off single register clock pins
-(``runs/release_7.rst``).
+partition they route from Metal3 up; at the top they route on every
+signal layer, Metal1 to TopMetal1. A stage whose detailed route, or an
+ECO round's, leaves a clock net over the rule puts a buffer (sg13g2_buf_16)
+beside each gate that the checker names, so that the long wire ends at
+the buffer's larger gate, routes the block again from jumpered guides,
+and fails if a clock net still breaks the rule. Metal5 is the partition's
+top clock layer, so a clock wire there gets no jumper, and the tree stage
+keeps long clock wires off single register clock pins
+(``runs/release_7.rst``). At the top, candidate run 8 left two leaf nets
+whose wire climbed to TopMetal1 towards the driver and hung a long Metal5
+run on one gate; the jumpered route alone left both over the rule, which
+the buffer step answers (``runs/release_8.rst``).
 
 The kit's SRAM LEFs state each input's own antenna ratio inside the macro
 (``ANTENNAMAXAREACAR``, up to 82.4 on the dual-port macro), which
@@ -143,7 +149,12 @@ slow through detailed routing; that run's ECO then left one
 development build of 5fe8982 (``runs/release_7.rst``) put them within
 0.274 ns at slow and 0.128 ns at fast at its final stage, the latest a
 correlator register that only the reset reaches; every port group stood
-within 0.160 ns. The figure of the release build comes with release 1.1.
+within 0.160 ns. Candidate run 8, ``make signoff`` from a clean checkout
+of 4f48525, built the same partition, byte for byte: the guard read
+0.207, 0.209, 0.200 and 0.274 ns at slow at the tree, after its repairs,
+at global route and at the final stage, and 0.128 ns at fast at final
+(``runs/release_8.rst``). The figure of the release build comes with
+release 1.1.
 
 ``ring_clk`` (25 MHz) is asynchronous to ``clk``. It has a tree of its own
 at the top and does not enter the partitions. In scan shift both clocks run

@@ -14,29 +14,39 @@ Release 1.1 is not marked. Release 1.0, commit 6ac38f5, remains the
 signed-off release (``doc/release_1.0.rst``, ``runs/release_2.rst``). The
 release run of 1.1 will be one ``make signoff`` on a fresh clone of the
 chosen commit, with an empty ``build/``, that passes every step and records
-the figures of both levels in ``runs/signoff.csv``. Two such runs have
-started: run 6 (c7aebce) stopped in the partition's final stage on the port
-register guard, and run 7 (d824b13) in the partition's detailed routing on
-two clock nets over the antenna rule (``runs/release_6.rst``,
-``runs/release_7.rst``). Neither reached the top, so every step below is
-still to come. ``make signoff`` now has 17 steps, since the stricter
-antenna deck runs on both levels.
+the figures of both levels in ``runs/signoff.csv``. Three such runs have
+started: run 6 (c7aebce) stopped in the partition's final stage on the
+port register guard, run 7 (d824b13) in the partition's detailed routing
+on two clock nets over the antenna rule (``runs/release_6.rst``,
+``runs/release_7.rst``), and run 8 (4f48525) in the top's detailed
+routing, on two clock nets over the antenna rule, after the partition had
+passed every one of its steps (``runs/release_8.rst``). ``make signoff``
+has 17 steps, since the stricter antenna deck runs on both levels.
 
-==========================  ========================================  ===============
-Step                        Release 1.0 (``runs/release_2.rst``)      1.1 release run
-==========================  ========================================  ===============
-``kgde_eq`` sign-off        SIGNOFF PASS, 30 checks                   not run
-``kgde_top`` sign-off       SIGNOFF PASS, 31 checks                   not run
-flat timing                 least setup +0.051, hold +0.049 ns        not run
-flat IR drop                worst 0.91% against 3% per rail           not run
-idle power                  14.44% against 15%                        not run
-scan shift                  6 chains and 31 chains                    not run
-four-state run              no control output unknown                 not run
-clock-pin slew              worst 0.088 ns at slow                    not run
-outline                     1.596:1 and 1.249:1, 39.84 um channels    not run
-stricter antenna deck       not a step, six gates above 200 at top    not run
-hand-off                    22 files with their manifest              not run
-==========================  ========================================  ===============
+==========================  ========================================  ========================
+Step                        Release 1.0 (``runs/release_2.rst``)      Candidate run 8
+==========================  ========================================  ========================
+``kgde_eq`` sign-off        SIGNOFF PASS, 30 checks                   SIGNOFF PASS, 29 checks
+                                                                      (lock read N/A outside
+                                                                      the usual checkout;
+                                                                      passed there)
+``kgde_top`` sign-off       SIGNOFF PASS, 31 checks                   not reached
+flat timing                 least setup +0.051, hold +0.049 ns        not reached
+flat IR drop                worst 0.91% against 3% per rail           not reached
+idle power                  14.44% against 15%                        not reached
+scan shift                  6 chains and 31 chains                    partition 6 chains
+                                                                      (1,715 flops); top not
+                                                                      reached
+four-state run              no control output unknown                 partition: none of 8;
+                                                                      top: none of 15 (RTL)
+clock-pin slew              worst 0.088 ns at slow                    not reached
+outline                     1.596:1 and 1.249:1, 39.84 um channels    partition 1448.16 x
+                                                                      907.20 um; top not
+                                                                      reached
+stricter antenna deck       not a step, six gates above 200 at top    partition: no marker;
+                                                                      top not reached
+hand-off                    22 files with their manifest              not reached
+==========================  ========================================  ========================
 
 Changes since release 1.0
 -------------------------
@@ -77,7 +87,11 @@ makes the stage route the block again from jumpered guides, once, and the
 stage fails if the net stays over (7f00ff0, 700572b). On run 4's top a
 trial of that step cleared ``clknet_3_4_2_clk_regs``. In run 5's top no
 clock net broke the rule, ``signoff``'s antenna check passed and the
-stricter deck found no marker.
+stricter deck found no marker. In run 8's top two leaf clock nets climbed
+to TopMetal1 towards their driver and hung a long Metal5 run on one gate,
+and the jumpered route left both over the rule. A clock net over the rule
+after a route now gets a buffer beside each gate that the checker names
+before the block is routed again (deda7d8).
 
 **Partition clocks and flat hold.** In run 3 the partitions' registers stood
 0.20 to 0.50 ns before the top's at slow (``runs/clock_offsets.rst``), and
@@ -170,24 +184,21 @@ arrivals of the 1.1 SDC files will come from the release run.
 Known open items
 ----------------
 
-These items stand in ``signoff/pending`` and the README, from runs 5 to 7
-(``runs/release_5.rst`` to ``runs/release_7.rst``).
+These items stand in ``signoff/pending`` and the README, from runs 5 to 8
+(``runs/release_5.rst`` to ``runs/release_8.rst``).
 
-* No release run of the current flow has reached its final stage. A
-  development build of 5fe8982 by ``make`` from an empty folder ran
-  through the final stage (setup +0.077 ns, port registers within
-  0.274 ns of the mean, every FIR stage group at +0.109 ns or more), and
-  ``signoff`` passed 29 checks on it and failed ``record`` on figures that
-  moved (``runs/release_7.rst``).
-* The FIR stage stood at +0.081 ns in run 5's final partition, short of
-  +0.10 ns; the release run has to show the development build's margin.
+* No release run of the current flow has reached the top's detailed
+  route's end. Candidate run 8 built the partition by ``make signoff``
+  from a clean checkout and signed it off: port registers within 0.274 ns
+  of the mean at slow (0.128 ns at fast) at final, setup +0.077 ns, every
+  FIR stage group at +0.109 ns or more.
 * The ECO's rounds missed their own estimates by up to 0.346 ns in run 6,
   where a clock net over the antenna rule made a round route the whole
-  block again.
+  block again, and by 0.092 ns in run 8's partition.
 * The top has not been built on the current partition: flat setup still
   shows run 4's partition miss (-0.059 ns), ``runs/signoff.csv`` holds
-  release 1.0's top figures, and the buf_16 trim (2232f24) for ``u_eq3``'s
-  0.082 ns in run 5 is not built.
+  release 1.0's top figures, and the buf_16 trim (2232f24) has not been
+  sized on routed wires.
 * The mutant survivors of release 1.0 remain. ``make held_proof`` proves
   that ``u_arbiter.held`` is never set at ``CORRELATORS`` = 1
   (``runs/held_proof.rst``).

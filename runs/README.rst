@@ -307,3 +307,12 @@ named in the first column.
      - 0
      - not reached
      - 336,468
+   * - ``release_8.rst``
+     - both
+     - ``make signoff`` of 4f48525: partition signed off (final equal to 5fe8982's development build); top stopped in detailed routing, two clock nets over the antenna rule
+     - partition +0.077; top -0.026 (global route)
+     - 0.000; -0.050
+     - +0.051 and -0.018 (fast)
+     - 0
+     - partition clean (sign-off); top not reached
+     - 339,055 and 382,042

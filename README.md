@@ -38,9 +38,14 @@ partition and 0.82 ns by the global route of a fresh build, so that a
 the SRAM column where the clock layers have no upright track
 (`runs/port_clock_trace.rst`). The tree stage now
 keeps the trunk off those crossings and regroups the free tree's leaves.
-Release runs 6 and 7 (`runs/release_6.rst`, `runs/release_7.rst`) are the
-first `make signoff` runs of this state; neither has run to its end, so
-release 1.1 is not signed off.
+Release runs 6 and 7 (`runs/release_6.rst`, `runs/release_7.rst`) were
+the first `make signoff` runs of this state and stopped in the partition.
+Candidate run 8 (`runs/release_8.rst`), `make signoff` from a clean
+checkout of 4f48525, built the partition and signed it off (SIGNOFF PASS,
+29 checks, and every partition step of `make signoff` passed), and stopped
+in the top's detailed routing on two clock nets over the antenna rule.
+The route now buffers such gates (deda7d8). Release 1.1 is not signed
+off until one `make signoff` passes every step.
 
 The RTL was frozen at 4c10554 and changed twice after it, for idle power
 (`runs/idle_gating.rst`) and for the partition's setup path through the
@@ -122,45 +127,43 @@ signed off, and these items are open or listed:
 * Release 1.1 is not marked. No `make signoff` of the current state has
   run to its end. These items are open; those that fail a check are listed
   in `signoff/pending`:
+  * The top has not been built on the current partition. Candidate run 8
+    (`runs/release_8.rst`, 4f48525) stopped in the top's detailed routing:
+    two leaf clock nets left a long Metal5 run on one gate alone (Metal5
+    ratio 257.84 against 200 by the global route) after the wire climbed
+    to TopMetal1 towards its driver, and the jumpered reroute inserted no
+    jumper. deda7d8 buffers each gate that a route leaves over the rule and
+    routes again; a development build of the top from run 8's global route
+    shows it (`runs/release_8.rst`). Until the release run builds the top,
+    flat setup still shows run 4's partition miss (-0.059 ns), the top's
+    figures in `runs/signoff.csv` are still release 1.0's, and the buf_16
+    trim at every partition pin (2232f24) has not been judged on routed
+    wires. In run 8's tree stage the trim's estimate put the partitions'
+    registers 0.061 to 0.112 ns early at slow against its aim of 0.07 ns,
+    before the ECO's sizing on the routed wires.
   * The partition's port registers. The trace (`runs/port_clock_trace.rst`)
     found the free tree's trunk crossing the SRAM column upright, 0.82 ns
     late at global route on a fresh build of fd095ba. The tree stage now
     places its buffers off those crossings (c7aebce), moves registers to a
     nearer leaf buffer of their tree (d824b13) and moves a leaf buffer to
-    registers that lie far from it (5fe8982). Release run 6 (c7aebce) held
-    the port registers within 0.231 ns of the mean through detailed
-    routing, and its ECO then chained clock-pin buffers on the free tree's
-    leaves to 0.653 ns at final, over the guard (`runs/release_6.rst`).
-    Release run 7 (d824b13) stood at 0.196 ns at global route and stopped
-    in detailed routing, with two leaf clock nets over the antenna rule on
-    Metal5, where no jumper can go (`runs/release_7.rst`). A development
-    build of 5fe8982 by `make` from an empty folder at 8 threads ran
-    through the ECO and final stage: setup +0.077 ns, hold +0.051 ns, port
-    registers within 0.274 ns of the mean at slow and 0.128 ns at fast at
-    final (0.209 ns at most at every earlier guarded stage). `signoff`
-    passed 29 checks on it, `goals` with the frozen outline among them, and
-    failed `record` on cell area and wire length, which fell by 3%; with
-    `--record` it gave SIGNOFF PASS and renewed the partition's rows of
-    `runs/signoff.csv` (`runs/release_7.rst`). It is not the release run, and the top was not
-    built on it.
+    registers that lie far from it (5fe8982). In candidate run 8, built by
+    `make signoff` from a clean checkout, the guard read 0.207, 0.209, 0.200
+    and 0.274 ns at slow at the tree, after its repairs, at global route
+    and at final (0.128 ns at fast at final), inside the 0.3 ns target at
+    every guarded stage; the release run has yet to repeat it.
   * The partition's FIR stage: +0.081 ns at slow on run 5's final
-    partition (`runs/release_5.rst`), short of the +0.10 ns that it should
-    carry. On the development build of 5fe8982 every FIR stage group
-    carries +0.109 ns or more (`scripts/stage_slack.tcl`,
-    `runs/release_7.rst`); a release run has yet to show it.
+    partition (`runs/release_5.rst`). In candidate run 8 every FIR stage
+    group carries +0.109 ns or more (`real_low_s4` +0.120, `imag_low_s4`
+    +0.111, `imag_high_s4` +0.109, by `scripts/stage_slack.tcl`), and the
+    partition's worst path is +0.077 ns; the release run has yet to
+    repeat it.
   * The ECO's rounds miss their own estimates: by 0.138 and 0.073 ns in
     run 5, and by 0.032, 0.346, 0.161 and 0.012 ns in run 6, whose second
     round routed the whole block again for a clock net over the antenna
     rule (44 minutes), and by 0.013, 0.092 and 0.004 ns on the
-    development build of 5fe8982. Run 6's last round left one SRAM address
-    pin at 0.61 ns of slew against 0.60 ns.
-  * The top has not been built on the current partition, so flat setup
-    still shows run 4's partition miss (-0.059 ns), the top's figures in
-    `runs/signoff.csv` are still release 1.0's, and the buf_16 trim at
-    every partition pin (2232f24, for `u_eq3`'s 0.082 ns in run 5) is not
-    built. The frozen partition outline (1448.16 x 907.20 um) was built
-    through the ECO in run 6, and `signoff`'s `goals` check has not run on
-    it.
+    partition of candidate run 8 (as on the development build of 5fe8982).
+    Run 6's last round left one SRAM address pin at 0.61 ns of slew
+    against 0.60 ns.
 * Mutant survivors that the bars allow are listed in `runs/bench_2.rst`
   and `runs/bench_3.rst`: six in the partition. The top's draw has one
   more, `u_arbiter.held[0]` stuck at 0. `make held_proof` proves by
