@@ -219,3 +219,49 @@ A first version of the step looked the buffer up by the name it had
 given; the tool appends a count to that name, so the trial found no
 buffer to legalize and the placement check failed (DPL-0033). The step
 now takes the instance that ``insert_buffer`` returns.
+
+Development build of deda7d8's top
+----------------------------------
+
+The release clone's folder was copied to ``/var/cache/kgde-dev11`` (the
+partition whole, the top through its global route), and the top's
+detailed-route stage of deda7d8 ran on it by hand, in the project's usual
+checkout, at 8 threads (``make LEVEL=kgde_top THREADS=8 script
+SCRIPT=flow/scripts/detail_route.tcl``). ``make`` itself would have built
+the top again from its tree, since the stamps follow ``backend.tcl``'s
+content. The continuous-integration run of deda7d8 shared the machine for
+17 minutes, so the time is not a minimum.
+
+The first route and its five diode rounds repeated run 8's, router
+violation counts alike, and left the same two clock nets over the rule.
+The stage then buffered one gate on each and routed the block again::
+
+    clock antenna: est_i[52]_reg/CLK on net3728 buffered by clock_antenna_buffer_4703 at 2035.2 932.0 um
+    clock antenna: g_port[3].u_ports.u_input_gate.u_cell/CLK on net3737 buffered by clock_antenna_buffer_4704 at 1509.1 980.8 um
+    rerouting the block with jumpers for 2 clock nets, 2 gates buffered
+    [INFO GRT-0302] Inserted 206 jumpers for 167 nets.
+    clock nets rerouted with jumpers in 1 passes
+    router violations 0
+
+On the routed wires, before the buffers, ``net3737``'s Metal5 ratio read
+256.40 against 200 (``reports/clock_antenna_gates.rpt``). After the second
+route no clock net broke the rule:
+
+=============  ======  ===========  ==========  ========================================
+Stage          Time    Setup (ns)   Hold (ns)   Note
+=============  ======  ===========  ==========  ========================================
+detail_route   7304 s  +0.032       +0.009      0 router violations, no clock net over
+                                                the antenna rule; 22,936 cells,
+                                                383,444 um2
+=============  ======  ===========  ==========  ========================================
+
+Three signal nets were still over the rule when the stage's five diode
+rounds ended, each a top wire into a partition input that the abstract
+states as a bare gate, on Metal2: ``u_eq3/tap_data[28]`` (cumulative ratio
+697.02), ``u_eq1/tap_data[28]`` (535.78) and ``u_eq3/tap_data[22]``
+(413.03) (``reports/antennas_detail_route.rpt``). The stage does not stop
+on signal nets; the ECO's rounds repair antennas again, and ``signoff``'s
+antenna check judges the final top. Whether they clear is open: the ECO
+round that started at 09:55 UTC had not ended when this record was
+written, and the release run has to show the top's ECO, final stage,
+sign-off, flat timing and clock offsets.
