@@ -133,8 +133,13 @@ signed off, and these items are open or listed:
     ratio 257.84 against 200 by the global route) after the wire climbed
     to TopMetal1 towards its driver, and the jumpered reroute inserted no
     jumper. deda7d8 buffers each gate that a route leaves over the rule and
-    routes again; a development build of the top from run 8's global route
-    shows it (`runs/release_8.rst`). Until the release run builds the top,
+    routes again. On a development build from run 8's global route the
+    step buffered the two gates, and after the second route no clock net
+    broke the rule and the router left 0 violations (setup +0.032 ns, hold
+    +0.009 ns); three signal nets into partition inputs on Metal2 were
+    still over the rule after the stage's diode rounds (ratios 697.02,
+    535.78 and 413.03), which the ECO and `signoff`'s antenna check have
+    yet to judge (`runs/release_8.rst`). Until the release run builds the top,
     flat setup still shows run 4's partition miss (-0.059 ns), the top's
     figures in `runs/signoff.csv` are still release 1.0's, and the buf_16
     trim at every partition pin (2232f24) has not been judged on routed
