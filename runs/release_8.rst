@@ -265,3 +265,15 @@ antenna check judges the final top. Whether they clear is open: the ECO
 round that started at 09:55 UTC had not ended when this record was
 written, and the release run has to show the top's ECO, final stage,
 sign-off, flat timing and clock offsets.
+
+The first ECO round on this build, read from its log while it ran
+(``logs/eco_1.log``): the clock-pin step found the ``clk`` pins of
+``u_eq0`` (behind its trim buffer) and ``u_eq2`` over 0.15 ns of slew at
+slow and put a buffer in front of each, and the trim's sizing on the
+routed wires then left the partitions' registers at -0.030 (``u_eq0``),
+-0.107 (``u_eq1``), -0.066 (``u_eq2``) and -0.194 ns (``u_eq3``) from the
+top's mean at slow, against the 0.13 to 0.21 ns early that the port
+budgets assume; its estimate of setup was +0.053 ns. This is the same
+pattern as ``u_eq3`` in run 5, where the trim could not use the ECO's
+buffer in front of its own, now at two pins with a buf_16 trim; it is
+open, and flat timing has to judge it on the release run.

@@ -139,7 +139,13 @@ signed off, and these items are open or listed:
     +0.009 ns); three signal nets into partition inputs on Metal2 were
     still over the rule after the stage's diode rounds (ratios 697.02,
     535.78 and 413.03), which the ECO and `signoff`'s antenna check have
-    yet to judge (`runs/release_8.rst`). Until the release run builds the top,
+    yet to judge (`runs/release_8.rst`). In that build's first ECO round
+    the clock-pin step buffered the `clk` pins of `u_eq0` and `u_eq2`
+    (over 0.15 ns of slew at slow), and the trim's sizing on the routed
+    wires then left the partitions' registers 0.030, 0.107, 0.066 and
+    0.194 ns early at slow against the 0.13 to 0.21 ns that the port
+    budgets assume: an offset miss at three partitions unless the later
+    rounds or the release run place them again. Until the release run builds the top,
     flat setup still shows run 4's partition miss (-0.059 ns), the top's
     figures in `runs/signoff.csv` are still release 1.0's, and the buf_16
     trim at every partition pin (2232f24) has not been judged on routed
