@@ -327,64 +327,158 @@ proc buffer_clock_antenna_gates {nets} {
     }
     check_placement -verbose
     global_connect
-    return [llength $added]
+    return $added
 }
 
-# Reroute the block when a clock net breaks the antenna rule: clock nets
-# take no diode, and the global router adds jumpers only while no net is
-# detail routed. The gates over the rule get a buffer each first, and the
-# nets are routed globally again with the level's adjustments
-# (ADJUSTMENTS names the variable). Every wire is dropped, the guides get
-# jumpers and then diodes off the clock nets, and the block is routed
-# again, once: a second pass on the partition found the same net and no
-# jumper for it.
-proc protect_clock_nets {route_arguments {adjustments ROUTE_ADJUSTMENTS}} {
-    set tries 0
-    while {[llength [set nets [clock_antenna_nets]]] && $tries < 1} {
-        # Insert the buffers while the placer can still be run on a legal
-        # placement: it has to run once in the session before insert_buffer
-        # at a location
-        set locked {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
+# Signal nets over the antenna rule, by name in order, from one check of
+# the block with the clock nets left out
+proc signal_antenna_nets {report} {
+    file delete -force $report
+    without_clock_nets {
+        check_antennas -report_file $report
+    }
+    if {![file exists $report]} {
+        error "check_antennas wrote no report"
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set nets {}
+    set net {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+            set net $name
+        } elseif {[string match "*(VIOLATED)*" $line]} {
+            if {$net eq {}} {
+                error "antenna report $report: a violation before any net"
+            }
+            if {$net ni $nets} {
+                lappend nets $net
             }
         }
-        detailed_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
+    }
+    return [lsort $nets]
+}
+
+# Repair the antennas that a route leaves on signal nets by diodes, a
+# round at a time, and stop once a round leaves the same nets over the
+# rule. On the top of candidate runs 8 and 9 the detailed route's rounds
+# left 9, 6, 2, 2 and 2 nets and the first ECO round's 3, 3, 2, 2 and 2,
+# the last ones partition inputs where the router joined every new diode
+# to the net's trunk above the input's own Metal2; each round routed the
+# block again for 5 to 9 minutes at 8 threads (runs/release_9.rst).
+# Returns the nets still over the rule.
+proc repair_signal_antennas {route_arguments report} {
+    set rounds 0
+    set last {}
+    set nets [signal_antenna_nets $report]
+    while {[llength $nets] && $rounds < $::env(ANTENNA_ITERATIONS)} {
+        if {$rounds && $nets eq $last} {
+            puts "antenna repair: round $rounds left the same [llength $nets] nets over the rule"
+            break
         }
-        set buffers [buffer_clock_antenna_gates $nets]
-        puts "rerouting the block with jumpers for [llength $nets] clock nets, $buffers gates buffered"
-        foreach net [[ord::get_db_block] getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        foreach adjustment $::env($adjustments) {
-            lassign [split $adjustment :] layer value
-            set_global_routing_layer_adjustment $layer $value
-        }
-        global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
-        repair_antennas $::env(DIODE_CELL) -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+        set last $nets
         without_clock_nets {
-            repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+            repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
         }
         global_connect
         detailed_route {*}$route_arguments
-        set rounds 0
-        while {[without_clock_nets {check_antennas}] && $rounds < $::env(ANTENNA_ITERATIONS)} {
-            without_clock_nets {
-                repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-            }
-            global_connect
-            detailed_route {*}$route_arguments
-            incr rounds
-        }
-        incr tries
+        incr rounds
+        set nets [signal_antenna_nets $report]
     }
-    puts "clock nets rerouted with jumpers in $tries passes"
+    puts "antenna repair: $rounds diode rounds, [llength $nets] signal nets over the rule: [join $nets]"
+    return $nets
+}
+
+# Diodes on signal nets, as repair_signal_antennas gives them; returns the
+# signal nets left over the rule, which the flow does not stop on, since
+# sign-off's antenna check and the stricter deck judge the final layout.
+# A buffer beside such a partition input was tried and did not protect
+# it: the router reached the input from the buffer over Metal3 as well,
+# and the input's Metal2 read a higher ratio than before
+# (runs/release_9.rst).
+proc protect_signal_nets {route_arguments report} {
+    return [repair_signal_antennas $route_arguments $report]
+}
+
+# Protect the clock nets that a route leaves over the antenna rule: clock
+# nets take no diode, so each gate over the rule gets a buffer beside it
+# (buffer_clock_antenna_gates), and the changed nets are routed again from
+# the session's global routes. A net still over the rule after that makes
+# the block route again: every wire is dropped, the nets are routed
+# globally again with the level's adjustments (ADJUSTMENTS names the
+# variable), the guides get jumpers, which the global router adds only
+# while no net is detail routed, and then diodes off the clock nets, and
+# the block is routed again, once: a second pass on the partition found
+# the same net and no jumper for it. On candidate runs 8 and 9 that route
+# of the whole top took 55 minutes at 8 threads (runs/release_9.rst).
+proc protect_clock_nets {route_arguments {adjustments ROUTE_ADJUSTMENTS}} {
+    set nets [clock_antenna_nets]
+    if {![llength $nets]} {
+        puts "clock nets over the antenna rule: none"
+        return
+    }
+    if {![grt::have_routes]} {
+        error "no global routes in the session to route the buffered clock nets from"
+    }
+
+    # Insert the buffers while the placer can still be run on a legal
+    # placement: it has to run once in the session before insert_buffer
+    # at a location
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -start_incremental
+    set added [buffer_clock_antenna_gates $nets]
+    set touched $nets
+    foreach inst $added {
+        lappend touched [[$inst findITerm X] getNet]
+    }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    global_connect
+    puts "routing [llength $touched] clock nets again for [llength $nets] nets over the antenna rule, [llength $added] gates buffered"
+    detailed_route {*}$route_arguments
+    protect_signal_nets $route_arguments $::out/reports/antennas_signal_clock.rpt
+    set nets [clock_antenna_nets]
+    puts "clock nets over the antenna rule after the buffered nets' route: [llength $nets]"
+    if {![llength $nets]} {
+        return
+    }
+
+    puts "rerouting the block with jumpers for [llength $nets] clock nets"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach adjustment $::env($adjustments) {
+        lassign [split $adjustment :] layer value
+        set_global_routing_layer_adjustment $layer $value
+    }
+    global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+    repair_antennas $::env(DIODE_CELL) -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    without_clock_nets {
+        repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+    }
+    global_connect
+    detailed_route {*}$route_arguments
+    protect_signal_nets $route_arguments $::out/reports/antennas_signal_reroute.rpt
+    set nets [clock_antenna_nets]
+    puts "clock nets rerouted with jumpers: [llength $nets] over the antenna rule"
     if {[llength $nets]} {
         error "[llength $nets] clock nets break the antenna rule"
     }

@@ -150,11 +150,16 @@ proc block_offset {inst corner name means} {
 
 # Try each size of the listed cells and keep the pair whose partition
 # offset at the slow corner is nearest the target without passing it by
-# more than the tolerance; with estimate set, time each try from the
-# placement. Returns the pair and the offset.
+# more than the tolerance, and whose slew at the partition's clock pin
+# stays within CLOCK_PIN_SLEW at slow; with estimate set, time each try
+# from the placement. A driver sized down to delay the pin left its slew
+# over that limit, and the ECO's clock-pin step then put a buffer in front
+# of the pin that the trim's resizing could not use (runs/release_9.rst).
+# Returns the pair and the offset.
 proc size_block_clock {inst target tolerance buffer buffer_cells driver driver_cells estimate best} {
     lassign [::clock_arrival::measure clk] name pins means
     set db [ord::get_db]
+    set clock_pin [get_pins [$inst getName]/clk]
     foreach size $driver_cells {
         $driver swapMaster [$db findMaster $size]
         foreach cell $buffer_cells {
@@ -165,6 +170,8 @@ proc size_block_clock {inst target tolerance buffer buffer_cells driver driver_c
                 estimate_parasitics -placement
             }
             set result [block_offset $inst slow $name $means]
+            if {[get_property $clock_pin slew_max] > $::env(CLOCK_PIN_SLEW)} continue
+            if {$buffer ne "NULL" && [get_property [get_pins [$buffer getName]/A] slew_max] > $::env(CLOCK_PIN_SLEW)} continue
             if {$result <= $target + $tolerance && ($best eq {} || abs($result - $target) < abs([lindex $best 2] - $target))} {
                 set best [list $cell $size $result]
             }
@@ -173,13 +180,19 @@ proc size_block_clock {inst target tolerance buffer buffer_cells driver driver_c
     return $best
 }
 
-# Cells that may be sized: the driver of a net whose one load is the pin
-proc sizes_for {iterm cells} {
+# Cells that may be sized: the driver of a net whose one load is the pin.
+# A trim buffer that drives it keeps to the trim cells: the second step
+# sized the first step's sg13g2_buf_16 down to a buf_4 at u_eq0 and a
+# buf_8 at u_eq3 in the tree stage of candidate run 8 (runs/release_9.rst)
+proc sizes_for {iterm cells trim_cells} {
     set driver [[[$iterm getNet] getFirstOutput] getInst]
-    if {[[$iterm getNet] getITermCount] == 2} {
-        return [list $driver [lsort -unique [concat [[$driver getMaster] getName] $cells]]]
+    if {[[$iterm getNet] getITermCount] != 2} {
+        return [list $driver [list [[$driver getMaster] getName]]]
     }
-    return [list $driver [list [[$driver getMaster] getName]]]
+    if {[string match clock_trim_* [$driver getName]]} {
+        set cells $trim_cells
+    }
+    return [list $driver [lsort -unique [concat [[$driver getMaster] getName] $cells]]]
 }
 
 # Delay each partition's clock pin until the mean of its registers stands
@@ -203,15 +216,20 @@ proc trim_block_clocks {target tolerance trim_cells driver_cells} {
         # Try the driver's sizes alone, then with a buffer at the pin; a
         # second buffer where one falls short
         for {set step 1} {$step <= 2 && $offset < $target - $tolerance} {incr step} {
-            lassign [sizes_for $pin $driver_cells] driver sizes
+            lassign [sizes_for $pin $driver_cells $trim_cells] driver sizes
             set original [[$driver getMaster] getName]
-            set best [size_block_clock $inst $target $tolerance NULL none $driver $sizes 1 [list none $original $offset]]
+            set start [list none $original $offset]
+            set best [expr {[get_property [get_pins [$inst getName]/clk] slew_max] > $::env(CLOCK_PIN_SLEW) ? {} : $start}]
+            set best [size_block_clock $inst $target $tolerance NULL none $driver $sizes 1 $best]
             lassign [$pin getAvgXY] found pin_x pin_y
             set inserted [insert_buffer -buffer_cell [lindex $trim_cells 0] -load_pins [get_pins [$inst getName]/clk] \
                 -buffer_name "clock_trim_[$inst getName]_$step" -net_name "clock_trim_[$inst getName]_${step}_net" \
                 -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]]
             set buffer [$block findInst [get_full_name $inserted]]
             set best [size_block_clock $inst $target $tolerance $buffer $trim_cells $driver $sizes 1 $best]
+            if {$best eq {}} {
+                set best $start
+            }
 
             # Keep the best pair, or take the buffer out again
             lassign $best cell size offset
@@ -224,6 +242,8 @@ proc trim_block_clocks {target tolerance trim_cells driver_cells} {
                 odb::dbInst_destroy $buffer
                 odb::dbNet_destroy $buffer_net
                 estimate_parasitics -placement
+                set offset [block_offset $inst slow $name $means]
+                puts [format "clock trim %-6s driver %s, no buffer, registers %+.3f ns off the mean at slow" [$inst getName] $size $offset]
                 break
             }
             $buffer swapMaster [$db findMaster $cell]
@@ -247,10 +267,10 @@ proc resize_block_clocks {target tolerance trim_cells driver_cells} {
         set offset [block_offset $inst slow $name $means]
         set buffer [[[$pin getNet] getFirstOutput] getInst]
         if {[string match clock_trim_* [$buffer getName]]} {
-            lassign [sizes_for [$buffer findITerm A] $driver_cells] driver sizes
+            lassign [sizes_for [$buffer findITerm A] $driver_cells $trim_cells] driver sizes
             set cells $trim_cells
         } else {
-            lassign [sizes_for $pin $driver_cells] driver sizes
+            lassign [sizes_for $pin $driver_cells $trim_cells] driver sizes
             set buffer NULL
             set cells none
         }

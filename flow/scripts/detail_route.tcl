@@ -13,16 +13,9 @@ set arguments [list -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_ite
     -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/maze.log]
 detailed_route {*}$arguments
 
-# Repair antennas the routes left and route again
-set rounds 0
-while {[without_clock_nets {check_antennas}] && $rounds < $::env(ANTENNA_ITERATIONS)} {
-    without_clock_nets {
-        repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-    }
-    global_connect
-    detailed_route {*}$arguments
-    incr rounds
-}
+# Repair antennas the routes left and route again, while a round clears
+# a net
+protect_signal_nets $arguments $out/reports/antennas_signal.rpt
 protect_clock_nets $arguments
 check_antennas -report_file $out/reports/antennas_detail_route.rpt
 check_clock_diodes

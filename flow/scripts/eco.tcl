@@ -521,15 +521,7 @@ global_connect
 # Route the changed nets, then repair the antennas they break
 set arguments [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1 -output_drc $out/reports/eco_${round}_drc.rpt]
 detailed_route {*}$arguments
-set rounds 0
-while {[without_clock_nets {check_antennas}] && $rounds < $::env(ANTENNA_ITERATIONS)} {
-    without_clock_nets {
-        repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-    }
-    global_connect
-    detailed_route {*}$arguments
-    incr rounds
-}
+protect_signal_nets $arguments $out/reports/antennas_signal_eco_$round.rpt
 protect_clock_nets $arguments ECO_ROUTE_ADJUSTMENTS
 check_antennas -report_file $out/reports/antennas_eco_$round.rpt
 check_clock_diodes

@@ -8,7 +8,9 @@ source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
 set ::clock_tree_built 1
 open_stage detail_route
+# The step routes the buffered nets from the session's global routes
 set_route_layers
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
 set ::calls 0
 set ::target [[ord::get_db_block] findNet $::env(TRIAL_NET)]
 if {$::target eq "NULL"} {
@@ -40,6 +42,7 @@ if {[info exists ::env(TRIAL_CHECKER)] && $::env(TRIAL_CHECKER) eq "real"} {
 }
 rename detailed_route real_detailed_route
 proc detailed_route {args} { puts "detailed_route left out" }
+proc protect_signal_nets {args} { puts "protect_signal_nets left out" }
 protect_clock_nets {}
 set found 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -47,6 +50,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set net [[$inst findITerm X] getNet]
     puts "buffer [$inst getName] [[$inst getMaster] getName] at [$inst getLocation] [$inst getPlacementStatus],\
         output net [$net getName] with [$net getITermCount] pins and [llength [$net getGuides]] guides"
+    if {![llength [$net getGuides]]} {
+        error "the buffer's output net [$net getName] got no guides"
+    }
     incr found
 }
 if {$found != 1} {
