@@ -181,18 +181,16 @@ proc size_block_clock {inst target tolerance buffer buffer_cells driver driver_c
 }
 
 # Cells that may be sized: the driver of a net whose one load is the pin.
-# A trim buffer that drives it keeps to the trim cells: the second step
-# sized the first step's sg13g2_buf_16 down to a buf_4 at u_eq0 and a
-# buf_8 at u_eq3 in the tree stage of candidate run 8 (runs/release_9.rst)
-proc sizes_for {iterm cells trim_cells} {
+# That may be a trim buffer of an earlier step: the second step sized the
+# first step's sg13g2_buf_16 down to a buf_4 at u_eq0 and a buf_8 at u_eq3
+# in the tree stage of candidate run 9, with no second buffer, so that
+# size_block_clock now holds the slews (runs/release_9.rst)
+proc sizes_for {iterm cells} {
     set driver [[[$iterm getNet] getFirstOutput] getInst]
-    if {[[$iterm getNet] getITermCount] != 2} {
-        return [list $driver [list [[$driver getMaster] getName]]]
+    if {[[$iterm getNet] getITermCount] == 2} {
+        return [list $driver [lsort -unique [concat [[$driver getMaster] getName] $cells]]]
     }
-    if {[string match clock_trim_* [$driver getName]]} {
-        set cells $trim_cells
-    }
-    return [list $driver [lsort -unique [concat [[$driver getMaster] getName] $cells]]]
+    return [list $driver [list [[$driver getMaster] getName]]]
 }
 
 # Delay each partition's clock pin until the mean of its registers stands
@@ -216,7 +214,7 @@ proc trim_block_clocks {target tolerance trim_cells driver_cells} {
         # Try the driver's sizes alone, then with a buffer at the pin; a
         # second buffer where one falls short
         for {set step 1} {$step <= 2 && $offset < $target - $tolerance} {incr step} {
-            lassign [sizes_for $pin $driver_cells $trim_cells] driver sizes
+            lassign [sizes_for $pin $driver_cells] driver sizes
             set original [[$driver getMaster] getName]
             set start [list none $original $offset]
             set best [expr {[get_property [get_pins [$inst getName]/clk] slew_max] > $::env(CLOCK_PIN_SLEW) ? {} : $start}]
@@ -267,10 +265,10 @@ proc resize_block_clocks {target tolerance trim_cells driver_cells} {
         set offset [block_offset $inst slow $name $means]
         set buffer [[[$pin getNet] getFirstOutput] getInst]
         if {[string match clock_trim_* [$buffer getName]]} {
-            lassign [sizes_for [$buffer findITerm A] $driver_cells $trim_cells] driver sizes
+            lassign [sizes_for [$buffer findITerm A] $driver_cells] driver sizes
             set cells $trim_cells
         } else {
-            lassign [sizes_for $pin $driver_cells $trim_cells] driver sizes
+            lassign [sizes_for $pin $driver_cells] driver sizes
             set buffer NULL
             set cells none
         }
