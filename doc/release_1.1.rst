@@ -20,31 +20,34 @@ port register guard, run 7 (d824b13) in the partition's detailed routing
 on two clock nets over the antenna rule (``runs/release_6.rst``,
 ``runs/release_7.rst``), and run 8 (4f48525) in the top's detailed
 routing, on two clock nets over the antenna rule, after the partition had
-passed every one of its steps (``runs/release_8.rst``). ``make signoff``
-has 17 steps, since the stricter antenna deck runs on both levels.
+passed every one of its steps (``runs/release_8.rst``). Run 9 (0e09c44)
+passed every partition step again, built the top to GDS and passed flat
+timing, the top's sign-off (SIGNOFF OPEN, only ``record`` open) and the
+stricter deck at both levels, and was ended, since it needs about 7
+hours, before idle power, flat IR and the hand-off gave a verdict
+(``runs/release_9.rst``). ``make signoff`` has 17 steps, since the
+stricter antenna deck runs on both levels.
 
 ==========================  ========================================  ========================
-Step                        Release 1.0 (``runs/release_2.rst``)      Candidate run 8
+Step                        Release 1.0 (``runs/release_2.rst``)      Candidate run 9
 ==========================  ========================================  ========================
 ``kgde_eq`` sign-off        SIGNOFF PASS, 30 checks                   SIGNOFF PASS, 29 checks
                                                                       (lock read N/A outside
-                                                                      the usual checkout;
-                                                                      passed there)
-``kgde_top`` sign-off       SIGNOFF PASS, 31 checks                   not reached
-flat timing                 least setup +0.051, hold +0.049 ns        not reached
+                                                                      the usual checkout)
+``kgde_top`` sign-off       SIGNOFF PASS, 31 checks                   SIGNOFF OPEN, 29 passed,
+                                                                      ``record`` open
+flat timing                 least setup +0.051, hold +0.049 ns        least setup +0.093,
+                                                                      hold +0.017 ns
 flat IR drop                worst 0.91% against 3% per rail           not reached
-idle power                  14.44% against 15%                        not reached
-scan shift                  6 chains and 31 chains                    partition 6 chains
-                                                                      (1,715 flops); top not
-                                                                      reached
-four-state run              no control output unknown                 partition: none of 8;
-                                                                      top: none of 15 (RTL)
-clock-pin slew              worst 0.088 ns at slow                    not reached
-outline                     1.596:1 and 1.249:1, 39.84 um channels    partition 1448.16 x
-                                                                      907.20 um; top not
-                                                                      reached
-stricter antenna deck       not a step, six gates above 200 at top    partition: no marker;
-                                                                      top not reached
+idle power                  14.44% against 15%                        ended while it ran
+scan shift                  6 chains and 31 chains                    6 chains (1,715 flops)
+                                                                      and 31 chains (9,358)
+four-state run              no control output unknown                 none of 8 (partition),
+                                                                      none of 15 (top)
+clock-pin slew              worst 0.088 ns at slow                    passed (191 s)
+outline                     1.596:1 and 1.249:1, 39.84 um channels    passed at both levels
+stricter antenna deck       not a step, six gates above 200 at top    no marker at either
+                                                                      level
 hand-off                    22 files with their manifest              not reached
 ==========================  ========================================  ========================
 
@@ -91,7 +94,12 @@ stricter deck found no marker. In run 8's top two leaf clock nets climbed
 to TopMetal1 towards their driver and hung a long Metal5 run on one gate,
 and the jumpered route left both over the rule. A clock net over the rule
 after a route now gets a buffer beside each gate that the checker names
-before the block is routed again (deda7d8).
+(deda7d8), and only the changed nets are routed again; the whole block
+is routed again only if a clock net stays over (8626034). The diode
+rounds stop once a round leaves the same nets over the rule (8626034):
+at the top the last ones are partition inputs whose diodes the router
+joins above the input's Metal2, which ``signoff``'s antenna check and the
+stricter deck passed on a development top.
 
 **Partition clocks and flat hold.** In run 3 the partitions' registers stood
 0.20 to 0.50 ns before the top's at slow (``runs/clock_offsets.rst``), and
@@ -106,8 +114,12 @@ and ``u_eq3`` at -0.155, -0.155 and -0.140 ns at slow. ``u_eq2`` stood at
 trim. In run 5, with buf_8 and buf_16 trims (5a22ce2), ``u_eq0`` to
 ``u_eq2`` stood at -0.166 to -0.172 ns and flat hold passed at every
 corner (+0.050 ns at fast), but ``u_eq3``'s buf_8 met the same ECO buffer
-and stood at -0.082 ns. 2232f24 keeps a buf_16 at every pin and has not
-been built.
+and stood at -0.082 ns. 2232f24 inserts a buf_16 at every pin, but in
+run 9 the trim's next step sized two of them down again (buf_4 at
+``u_eq0``, buf_8 at ``u_eq3``) and a buf_4 wire buffer drove ``u_eq2``;
+the ECO buffered ``u_eq0`` and ``u_eq2`` ahead of the trim, and the
+partitions stood at -0.028 to -0.190 ns (``runs/release_9.rst``). a543cb7
+keeps every size within the ECO's clock-pin slew of 0.15 ns at slow.
 
 **Floorplan check.** On release 1.0's routed top the check failed ``spine
 height`` and ``partition chains``, because it counted fillers as cells and
@@ -184,21 +196,24 @@ arrivals of the 1.1 SDC files will come from the release run.
 Known open items
 ----------------
 
-These items stand in ``signoff/pending`` and the README, from runs 5 to 8
-(``runs/release_5.rst`` to ``runs/release_8.rst``).
+These items stand in ``signoff/pending`` and the README, from runs 5 to 9
+(``runs/release_5.rst`` to ``runs/release_9.rst``).
 
-* No release run of the current flow has reached the top's detailed
-  route's end. Candidate run 8 built the partition by ``make signoff``
-  from a clean checkout and signed it off: port registers within 0.274 ns
-  of the mean at slow (0.128 ns at fast) at final, setup +0.077 ns, every
-  FIR stage group at +0.109 ns or more.
+* No release run of the current flow has ended: by candidate run 9's
+  times a run needs about 7 hours, and about 5.7 with 8626034, against a
+  session's six. Runs 8 and 9 built the partition by ``make signoff`` from
+  a clean checkout and signed it off: port registers within 0.274 ns of
+  the mean at slow (0.128 ns at fast) at final, setup +0.077 ns, every FIR
+  stage group at +0.109 ns or more.
+* The partitions' clock offsets on run 9's top: -0.028, -0.102, -0.006
+  and -0.190 ns from the top's mean at slow, against 0.13 to 0.21 ns
+  early, spread 0.184 ns. a543cb7 holds the trim's sizes to the ECO's
+  clock-pin slew; no routed top shows it yet.
 * The ECO's rounds missed their own estimates by up to 0.346 ns in run 6,
   where a clock net over the antenna rule made a round route the whole
   block again, and by 0.092 ns in run 8's partition.
-* The top has not been built on the current partition: flat setup still
-  shows run 4's partition miss (-0.059 ns), ``runs/signoff.csv`` holds
-  release 1.0's top figures, and the buf_16 trim (2232f24) has not been
-  sized on routed wires.
+* ``runs/signoff.csv`` holds release 1.0's top figures: no top sign-off
+  of the current state has been recorded.
 * The mutant survivors of release 1.0 remain. ``make held_proof`` proves
   that ``u_arbiter.held`` is never set at ``CORRELATORS`` = 1
   (``runs/held_proof.rst``).

@@ -316,3 +316,12 @@ named in the first column.
      - 0
      - partition clean (sign-off); top not reached
      - 339,055 and 382,042
+   * - ``release_9.rst``
+     - both
+     - ``make signoff`` of 0e09c44: partition signed off again (as run 8); top to GDS, sign-off OPEN on record only, flat timing and the top's stricter deck passed; ended in idle power (about 7 hours needed)
+     - partition +0.077; top +0.116
+     - 0.000; 0.000
+     - +0.051 and +0.049 (fast)
+     - 0
+     - clean at both levels (sign-off; top SIGNOFF OPEN on record only)
+     - 339,055 and 385,279

@@ -41,11 +41,18 @@ keeps the trunk off those crossings and regroups the free tree's leaves.
 Release runs 6 and 7 (`runs/release_6.rst`, `runs/release_7.rst`) were
 the first `make signoff` runs of this state and stopped in the partition.
 Candidate run 8 (`runs/release_8.rst`), `make signoff` from a clean
-checkout of 4f48525, built the partition and signed it off (SIGNOFF PASS,
-29 checks, and every partition step of `make signoff` passed), and stopped
-in the top's detailed routing on two clock nets over the antenna rule.
-The route now buffers such gates (deda7d8). Release 1.1 is not signed
-off until one `make signoff` passes every step.
+checkout of 4f48525, built the partition and signed it off, and stopped
+in the top's detailed routing on two clock nets over the antenna rule;
+deda7d8 buffers such gates. Candidate run 9 (`runs/release_9.rst`), of
+0e09c44, passed every partition step again and built the top to GDS
+(setup +0.116 ns, hold +0.049 ns); the top's sign-off read SIGNOFF OPEN
+with only `record` open, and flat timing and the stricter deck passed.
+The run needs about 7 hours and was ended before its idle power, flat IR
+and hand-off steps gave a verdict. 8626034
+and a543cb7 take out the work that changed nothing (a second route of the
+whole top, diode rounds that clear no net) and keep the partition pins'
+clock slews within the ECO's limit. Release 1.1 is not signed off until
+one `make signoff` passes every step.
 
 The RTL was frozen at 4c10554 and changed twice after it, for idle power
 (`runs/idle_gating.rst`) and for the partition's setup path through the
@@ -127,31 +134,36 @@ signed off, and these items are open or listed:
 * Release 1.1 is not marked. No `make signoff` of the current state has
   run to its end. These items are open; those that fail a check are listed
   in `signoff/pending`:
-  * The top has not been built on the current partition. Candidate run 8
-    (`runs/release_8.rst`, 4f48525) stopped in the top's detailed routing:
-    two leaf clock nets left a long Metal5 run on one gate alone (Metal5
-    ratio 257.84 against 200 by the global route) after the wire climbed
-    to TopMetal1 towards its driver, and the jumpered reroute inserted no
-    jumper. deda7d8 buffers each gate that a route leaves over the rule and
-    routes again. On a development build from run 8's global route the
-    step buffered the two gates, and after the second route no clock net
-    broke the rule and the router left 0 violations (setup +0.032 ns, hold
-    +0.009 ns); three signal nets into partition inputs on Metal2 were
-    still over the rule after the stage's diode rounds (ratios 697.02,
-    535.78 and 413.03), which the ECO and `signoff`'s antenna check have
-    yet to judge (`runs/release_8.rst`). In that build's first ECO round
-    the clock-pin step buffered the `clk` pins of `u_eq0` and `u_eq2`
-    (over 0.15 ns of slew at slow), and the trim's sizing on the routed
-    wires then left the partitions' registers 0.030, 0.107, 0.066 and
-    0.194 ns early at slow against the 0.13 to 0.21 ns that the port
-    budgets assume: an offset miss at three partitions unless the later
-    rounds or the release run place them again. Until the release run builds the top,
-    flat setup still shows run 4's partition miss (-0.059 ns), the top's
-    figures in `runs/signoff.csv` are still release 1.0's, and the buf_16
-    trim at every partition pin (2232f24) has not been judged on routed
-    wires. In run 8's tree stage the trim's estimate put the partitions'
-    registers 0.061 to 0.112 ns early at slow against its aim of 0.07 ns,
-    before the ECO's sizing on the routed wires.
+  * No release run fits a session. Candidate run 9 (`runs/release_9.rst`,
+    0e09c44) took 60 minutes for the partition, 4 h 03 min for the top
+    (its detailed route 2 h, of which 55 minutes routed the whole block
+    again for two buffered clock gates; its three ECO rounds 104 minutes)
+    and would have needed about 2 hours more for the idle power run's gate
+    simulation, about 7 hours in all. 8626034 routes only the buffered
+    clock nets first and stops diode rounds that leave the same nets, which
+    by run 9's parts leaves about 5.7 hours: still over the session's six
+    hours less the time to record a run. The strand after the top's GDS has
+    to be shortened as well.
+  * The top of run 9 is built: setup +0.116 ns, hold +0.049 ns, flat timing
+    least setup +0.093 ns and least hold +0.017 ns (at the top's input
+    `rx1_i[0]`), scan 31 chains, outline, clock-pin slew and the stricter
+    deck passed, and `signoff` passed 29 checks, DRC and LVS among them,
+    with `record` open (`excepted_endpoints` 6,470 against release 1.0's
+    6,466). Its idle power, flat IR and hand-off gave no verdict, so the
+    top's figures in `runs/signoff.csv` are still release 1.0's.
+  * Partition clock offsets on that top: -0.028, -0.102, -0.006 and
+    -0.190 ns from the top's mean at slow, against 0.13 to 0.21 ns early,
+    spread 0.184 ns against at most 0.143. The tree's trim had left a
+    buf_4 and a buf_8 trim and a buf_4 wire buffer at three pins, and the
+    ECO buffered two pins ahead of the trim. a543cb7 holds every size to
+    the ECO's clock-pin slew of 0.15 ns; by the global route of a trial on
+    the same placement the pins read 0.060 to 0.108 ns and the offsets
+    -0.101 to -0.169 ns. No routed top shows it yet.
+  * Two top nets into partition inputs (`u_eq3/tap_data[28]`,
+    `u_eq1/tap_data[28]`) stay over the flow's charged antenna view, since
+    the router joins their diodes above the inputs' Metal2; `signoff`'s
+    antenna check and the stricter deck passed on a development top built
+    the same way (`runs/release_9.rst`).
   * The partition's port registers. The trace (`runs/port_clock_trace.rst`)
     found the free tree's trunk crossing the SRAM column upright, 0.82 ns
     late at global route on a fresh build of fd095ba. The tree stage now
