@@ -49,10 +49,11 @@ deda7d8 buffers such gates. Candidate run 9 (`runs/release_9.rst`), of
 with only `record` open, and flat timing and the stricter deck passed.
 The run needs about 7 hours and was ended before its idle power, flat IR
 and hand-off steps gave a verdict. 8626034
-and a543cb7 take out the work that changed nothing (a second route of the
-whole top, diode rounds that clear no net) and keep the partition pins'
-clock slews within the ECO's limit. Release 1.1 is not signed off until
-one `make signoff` passes every step.
+routes only the buffered clock nets before any second route of the whole
+top and stops diode rounds that clear no net, and a543cb7 keeps the
+partition pins' clock slews within the ECO's limit; no routed top has
+been built with either. Release 1.1 is not signed off until one
+`make signoff` passes every step.
 
 The RTL was frozen at 4c10554 and changed twice after it, for idle power
 (`runs/idle_gating.rst`) and for the partition's setup path through the
