@@ -72,6 +72,13 @@ FLAT_SRAM_VERILOG := $(foreach m,$(FLAT_MACROS),$(SRAM_DIR)/verilog/$(m).v) \
     $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 FLAT_BENCH_SOURCES := tb/kgde_tb.sv $(wildcard tb/*.svh) rtl/kgde_params.vh
 POWER_SIM := $(POWER_OUT)/sim/kgde_power_tb
+# Compile jobs of the simulation's build. The build runs once, after the
+# top's GDS, beside the other strands. On candidate run 9's netlists it took
+# 1,059 s at 3 jobs in that run, and by hand 629 s at 6 jobs and 465 s at 12
+# (builds with --threads 4 and with -O2, below). The simulation stays on one
+# thread and -Os: built with --threads 4, or with -O2, the same run of 8,000
+# workload cycles took 282 s and 336 s against 211 s (runs/power_sim_speed.rst).
+POWER_BUILD_JOBS ?= 8
 
 $(POWER_OUT)/sg13g2_stdcell.v: scripts/flat/cell_models.py $(FLAT_CELL_VERILOG)/sg13g2_stdcell.v
 	@mkdir -p $(@D)
@@ -94,7 +101,7 @@ $(POWER_OUT)/report.sum: flat_force
 # Trace names that begin with an underscore too: most of the synthesised
 # cells are named so, and read_saif finds a pin only inside its cell's scope
 $(POWER_SIM): $(POWER_OUT)/sim.sum
-	$(call flat_run,power_build,verilator --binary --timing --trace-saif --trace-underscore -j $(FLAT_JOBS) -Wno-fatal -Wno-lint \
+	$(call flat_run,power_build,verilator --binary --timing --trace-saif --trace-underscore -j $(POWER_BUILD_JOBS) -Wno-fatal -Wno-lint \
 	    -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-ZERODLY -DFUNCTIONAL --timescale 1ns/1ps -Irtl -Itb \
 	    --top-module kgde_power_tb -Mdir $(POWER_OUT)/sim -o kgde_power_tb scripts/flat/power_window.sv tb/kgde_tb.sv \
 	    $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST) $(POWER_OUT)/sg13g2_stdcell.v $(FLAT_CELL_VERILOG)/sg13g2_udp.v $(FLAT_SRAM_VERILOG))

@@ -1,0 +1,38 @@
+Power simulation: build jobs, threads and compiler level
+=======================================================
+
+The idle power step (``make idle_power``) builds a gate-level simulation
+of the testbench on the final netlists and traces four runs: the idle and
+workload windows, each to its start and to its end. In release run 2 the
+build took 21 minutes and the workload's trace to its end 89 minutes
+(``$finish`` at 1 ms, 5,343 s of wall time), the longest strand after the
+top's GDS (``runs/release_2.rst``). These trials, run by hand on candidate
+run 9's final netlists (``/var/cache/kgde-release9-build``) with the
+command of ``flow/checks_flat.mk``, asked whether the build or the trace
+can be made shorter. Each trace below ran the workload with
+``+window_cycles=8000``, which ends it 8,000 cycles into its window
+(108.5 us), so that the three builds could be compared in minutes.
+
+=========================  ==========  =====================  =========================
+Build                      Build time  Workload to 108.5 us   Idle to its start (17 us)
+=========================  ==========  =====================  =========================
+as in run 9: ``-Os``,      1,059 s     211 s (1 thread)       22 s (in run 9, beside
+1 thread, 3 jobs           (in run 9)                         other runs)
+``--threads 4``, 6 jobs    629 s       282 s (4 threads)      33 s
+``-O2`` (``OPT_FAST``),    465 s       336 s (1 thread)       30 s
+12 jobs
+=========================  ==========  =====================  =========================
+
+The two threaded and ``-O2`` traces ran side by side with the other trace
+of their build, on an otherwise idle machine; the reference trace ran
+beside the threaded build's compile (6 jobs). Neither the simulator's threads
+nor the compiler's ``-O2`` made the trace faster; both made it slower. The
+trace therefore stays as it was, one thread at ``-Os``, and the only
+change is the build's number of jobs: ``POWER_BUILD_JOBS`` (8), in place
+of the 3 of ``FLAT_JOBS``. The time of a build at 8 jobs was not measured;
+between the two builds above (6 and 12 jobs) it is expected at about
+8 to 10 minutes, against 18 in run 9.
+
+Not tried: a cap on the workload's window (``POWER_WINDOW_CYCLES``),
+which would change the idle power figure's reference, and any other
+simulator.
