@@ -91,14 +91,30 @@ partition they route from Metal3 up; at the top they route on every
 signal layer, Metal1 to TopMetal1. A stage whose detailed route, or an
 ECO round's, leaves a clock net over the rule puts a buffer (sg13g2_buf_16)
 beside each gate that the checker names, so that the long wire ends at
-the buffer's larger gate, routes the block again from jumpered guides,
-and fails if a clock net still breaks the rule. Metal5 is the partition's
+the buffer's larger gate, and routes the buffered nets again from the
+session's global routes. Only if a clock net is still over the rule does
+it route the whole block again from jumpered guides, and it fails if a
+clock net still breaks the rule then. Metal5 is the partition's
 top clock layer, so a clock wire there gets no jumper, and the tree stage
 keeps long clock wires off single register clock pins
-(``runs/release_7.rst``). At the top, candidate run 8 left two leaf nets
-whose wire climbed to TopMetal1 towards the driver and hung a long Metal5
-run on one gate; the jumpered route alone left both over the rule, which
-the buffer step answers (``runs/release_8.rst``).
+(``runs/release_7.rst``). At the top, candidate runs 8 and 9 left two leaf
+nets whose wire climbed to TopMetal1 towards the driver and hung a long
+Metal5 run on one gate; the buffers answer them (``runs/release_8.rst``,
+``runs/release_9.rst``).
+
+Signal nets get diodes after each route, in rounds of a diode repair and
+a detailed route, up to five, which stop once a round leaves the same
+nets over the rule as the round before. The flow does not stop on the
+nets left over: sign-off's antenna check and the stricter deck judge the
+final layout. At the top these are a few wires into partition inputs that
+the abstract states as bare gates (above): the flow's view of the
+checker charges the gate with the partition's inside ratio, and the
+router joins the diodes to the wire above the pin's Metal2, so diodes
+cannot clear them. On candidate run 9's top, sign-off's antenna check and
+the stricter deck found no violation; the flow's view held one or two
+such nets over the rule after each route (``runs/release_9.rst``). If your own checker charges a
+partition pin as the flow does, keep your wire to such a pin short on
+Metal2, or protect it on your side of the edge.
 
 The kit's SRAM LEFs state each input's own antenna ratio inside the macro
 (``ANTENNAMAXAREACAR``, up to 82.4 on the dual-port macro), which

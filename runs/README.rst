@@ -325,3 +325,12 @@ named in the first column.
      - 0
      - clean at both levels (sign-off; top SIGNOFF OPEN on record only)
      - 339,055 and 385,279
+   * - ``power_sim_speed.rst``
+     - both
+     - idle power simulation on run 9's netlists, by hand: build jobs, simulator threads and compiler level
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not measured
