@@ -103,17 +103,24 @@ Metal5 run on one gate; the buffers answer them (``runs/release_8.rst``,
 ``runs/release_9.rst``).
 
 Signal nets get diodes after each route, in rounds of a diode repair and
-a detailed route, up to five, which stop once a round leaves the same
-nets over the rule as the round before. The flow does not stop on the
-nets left over: sign-off's antenna check and the stricter deck judge the
-final layout. At the top these are a few wires into partition inputs that
-the abstract states as bare gates (above): the flow's view of the
-checker charges the gate with the partition's inside ratio, and the
-router joins the diodes to the wire above the pin's Metal2, so diodes
-cannot clear them. On candidate run 9's top, sign-off's antenna check and
-the stricter deck found no violation; the flow's view held one or two
-such nets over the rule after each route (``runs/release_9.rst``). If your own checker charges a
-partition pin as the flow does, keep your wire to such a pin short on
+a detailed route, up to five. In the routing stages the rounds stop once a
+round leaves the same nets over the rule as the round before; in the ECO
+rounds they run all five while a net is over, since the database of the
+last ECO round is the one signed off. The flow does not stop on a net
+left over the rule: sign-off's antenna check, which reads the flow's
+final database with its charged gate areas, judges it, and so does the
+stricter deck on the GDS. At the top the nets that the rounds leave are
+wires into partition inputs that the abstract states as bare gates
+(above): the flow's view charges the gate with the partition's inside
+ratio, and the router joins the diodes to the wire above the pin's Metal2.
+Five inputs have an inside ratio over 170 (``tap_data[28]``,
+``tap_data[22]``, ``tap_data[47]``, ``tap_data[16]`` and ``pref_sel[1]``;
+``runs/top_route_5.rst``), which leaves a wire about 5 um of Metal2 at
+the pin. On the development top of that record one such net stayed over
+the rule after the last ECO round, whose diode rounds then still stopped
+early, and sign-off's antenna check failed on it; on candidate run 9's
+top the last round's rounds cleared every net. If your own checker charges
+a partition pin as the flow does, keep your wire to such a pin short on
 Metal2, or protect it on your side of the edge.
 
 The kit's SRAM LEFs state each input's own antenna ratio inside the macro

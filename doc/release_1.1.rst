@@ -25,7 +25,12 @@ passed every partition step again, built the top to GDS and passed flat
 timing, the top's sign-off (SIGNOFF OPEN, only ``record`` open) and the
 stricter deck at both levels, and was ended, since it needs about 7
 hours, before idle power, flat IR and the hand-off gave a verdict
-(``runs/release_9.rst``). ``make signoff`` has 17 steps, since the
+(``runs/release_9.rst``). A development top of a9b5973, built by
+``make`` at 8 threads on run 9's partition (``runs/top_route_5.rst``),
+took 124 minutes from the tree to the GDS and passed flat timing, scan,
+four-state, outline, clock-pin slew, the stricter deck and idle power,
+but its sign-off failed ``antenna`` on one net into a partition input
+(below, Known open items). ``make signoff`` has 17 steps, since the
 stricter antenna deck runs on both levels.
 
 ==========================  ========================================  ========================
@@ -96,10 +101,12 @@ and the jumpered route left both over the rule. A clock net over the rule
 after a route now gets a buffer beside each gate that the checker names
 (deda7d8), and only the changed nets are routed again; the whole block
 is routed again only if a clock net stays over (8626034). The diode
-rounds stop once a round leaves the same nets over the rule (8626034):
-at the top the last ones are partition inputs whose diodes the router
-joins above the input's Metal2, which ``signoff``'s antenna check and the
-stricter deck passed on a development top.
+rounds of the routing stages stop once a round leaves the same nets over
+the rule (8626034): at the top the last ones are partition inputs whose
+diodes the router joins above the input's Metal2. In the ECO rounds that
+stop left one such net on the final top of ``runs/top_route_5.rst``, and
+``signoff``'s antenna check, which reads the flow's charged view, failed
+on it; the ECO rounds' diode rounds run all five again.
 
 **Partition clocks and flat hold.** In run 3 the partitions' registers stood
 0.20 to 0.50 ns before the top's at slow (``runs/clock_offsets.rst``), and
@@ -197,21 +204,30 @@ Known open items
 ----------------
 
 These items stand in ``signoff/pending`` and the README, from runs 5 to 9
-(``runs/release_5.rst`` to ``runs/release_9.rst``).
+(``runs/release_5.rst`` to ``runs/release_9.rst``) and the development top
+of ``runs/top_route_5.rst``.
 
 * No release run of the current flow has ended: by candidate run 9's
-  times a run needs about 7 hours, and about 5.7 with 8626034, against a
-  session's six. Runs 8 and 9 built the partition by ``make signoff`` from
-  a clean checkout and signed it off: port registers within 0.274 ns of
-  the mean at slow (0.128 ns at fast) at final, setup +0.077 ns, every FIR
-  stage group at +0.109 ns or more.
-* The partitions' clock offsets on run 9's top: -0.028, -0.102, -0.006
-  and -0.190 ns from the top's mean at slow, against 0.13 to 0.21 ns
-  early, spread 0.184 ns. a543cb7 holds the trim's sizes to the ECO's
-  clock-pin slew; no routed top shows it yet.
+  times a run needed about 7 hours; by the development top of
+  ``runs/top_route_5.rst`` about 4 h 40 min. Runs 8 and 9 built the
+  partition by ``make signoff`` from a clean checkout and signed it off:
+  port registers within 0.274 ns of the mean at slow (0.128 ns at fast)
+  at final, setup +0.077 ns, every FIR stage group at +0.109 ns or more.
+* ``signoff``'s antenna check failed on the development top of
+  ``runs/top_route_5.rst``: ``net2731`` into ``u_eq1/tap_data[28]``,
+  571.05 against 200 on Metal2. Five partition inputs have an inside ratio
+  over 170, which leaves a top wire about 5 um of Metal2 at the pin; the
+  lasting fix is in the partition.
+* Idle power on that top: 14.93% against 15%.
+* The partitions' clock offsets: on run 9's top -0.028, -0.102, -0.006
+  and -0.190 ns from the top's mean at slow, spread 0.184 ns; on the
+  development top of a543cb7 -0.123, -0.077, -0.066 and -0.161 ns, spread
+  0.095 ns, against 0.13 to 0.21 ns early and a spread of at most
+  0.143 ns. Flat timing passed on both.
 * The ECO's rounds missed their own estimates by up to 0.346 ns in run 6,
   where a clock net over the antenna rule made a round route the whole
-  block again, and by 0.092 ns in run 8's partition.
+  block again, by 0.092 ns in run 8's partition, and by 0.142 ns in the
+  first round of the development top of ``runs/top_route_5.rst``.
 * ``runs/signoff.csv`` holds release 1.0's top figures: no top sign-off
   of the current state has been recorded.
 * The mutant survivors of release 1.0 remain. ``make held_proof`` proves

@@ -334,3 +334,12 @@ named in the first column.
      - none
      - none
      - not measured
+   * - ``top_route_5.rst``
+     - top
+     - development top of a9b5973 by ``make`` at 8 threads on run 9's partition: tree to GDS in 124 minutes, two ECO rounds; checks after the GDS by hand: flat timing, scan, stricter deck and idle power (14.93%) passed, sign-off failed ``antenna`` on one partition-input net
+     - +0.113
+     - 0.000
+     - +0.049 (fast)
+     - 0
+     - router 0; sign-off antenna FAIL (571.05 against 200); stricter deck clean
+     - 384,758

@@ -1,5 +1,5 @@
 Power simulation: build jobs, threads and compiler level
-=======================================================
+========================================================
 
 The idle power step (``make idle_power``) builds a gate-level simulation
 of the testbench on the final netlists and traces four runs: the idle and
@@ -29,9 +29,12 @@ beside the threaded build's compile (6 jobs). Neither the simulator's threads
 nor the compiler's ``-O2`` made the trace faster; both made it slower. The
 trace therefore stays as it was, one thread at ``-Os``, and the only
 change is the build's number of jobs: ``POWER_BUILD_JOBS`` (8), in place
-of the 3 of ``FLAT_JOBS``. The time of a build at 8 jobs was not measured;
-between the two builds above (6 and 12 jobs) it is expected at about
-8 to 10 minutes, against 18 in run 9.
+of the 3 of ``FLAT_JOBS``. The first build at 8 jobs, on the development
+top of ``runs/top_route_5.rst`` beside the top's sign-off, the stricter
+deck and the flat timing sessions, took 1,073 s (its compile 801 s), as
+long as run 9's at 3 jobs: on a loaded machine the jobs gained nothing.
+Its workload trace to the window's end took 4,145 s (run 2: 5,343 s), and
+the strand from the build to the idle power verdict 89 minutes.
 
 Not tried: a cap on the workload's window (``POWER_WINDOW_CYCLES``),
 which would change the idle power figure's reference, and any other

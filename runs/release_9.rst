@@ -188,11 +188,16 @@ partition inputs that the abstract states as bare gates. Read on its
   gate, that is a ratio of 44 from the top's own Metal2.
 
 ``signoff run signoff/kgde_top.toml --only antenna`` on that build's final
-top passed (the checker there reads the abstract without the flow's
-charge), and the stricter deck (``make antenna_strict``) on its merged GDS,
-streamed by the flow's ``gds.py``, found no marker. The nets were not over
-the rule at sign-off; the flow's view holds them over, and the stage's
-rounds could not clear them.
+top passed, and the stricter deck (``make antenna_strict``) on its merged
+GDS, streamed by the flow's ``gds.py``, found no marker. Corrected after
+``runs/top_route_5.rst``: this record first said that the checker there
+reads the abstract without the flow's charge. It does not: ``signoff``
+reads the flow's final database, whose partition master carries the
+charged gate areas, and ``check_antennas`` on the final databases of that
+build and of run 9 finds no violation. The nets above were over the rule
+after the detailed route and the first ECO rounds, and the last ECO
+round's diode rounds (five at most, with no stop) cleared them; they were
+not over at sign-off.
 
 The partition's clock trim
 --------------------------
@@ -394,12 +399,14 @@ What stays open
   against at most 0.143. Flat timing passes. a543cb7 keeps every pin
   within the ECO's slew limit by the global route's estimate (above); no
   routed top shows it yet.
-- **Partition inputs over the flow's charged antenna view.** Two nets
-  stay over the rule on the development build's final top (``net2730``
-  and ``net4737``, into ``u_eq3/tap_data[28]`` and ``u_eq1/tap_data[28]``)
-  with the diodes joined above the inputs' Metal2. ``signoff``'s antenna
-  check and the stricter deck pass on that top; the flow does not stop on
-  them, and its view stays stricter than both.
+- **Partition inputs over the flow's charged antenna view.** Nets into
+  partition inputs (``net2730`` and ``net4737``, into ``u_eq3/tap_data[28]``
+  and ``u_eq1/tap_data[28]``) stay over the rule after the detailed route
+  and the first ECO rounds, with the diodes joined above the inputs'
+  Metal2; the last round's diode rounds cleared them on the final top.
+  (Corrected after ``runs/top_route_5.rst``, where the stop of 8626034
+  left such a net on the final top and ``signoff``'s antenna check failed
+  on it.)
 - **The top's sign-off** (``runs/release_9/kgde_top_signoff.txt``): DRC
   3 of 3 items in 1,976 s, LVS 11 of 11, slack setup +0.116 ns and hold
   +0.028 ns, with ``record`` open on ``excepted_endpoints`` (6,470 against

@@ -361,19 +361,24 @@ proc signal_antenna_nets {report} {
 }
 
 # Repair the antennas that a route leaves on signal nets by diodes, a
-# round at a time, and stop once a round leaves the same nets over the
-# rule. On the top of candidate runs 8 and 9 the detailed route's rounds
-# left 9, 6, 2, 2 and 2 nets and the first ECO round's 3, 3, 2, 2 and 2,
-# the last ones partition inputs where the router joined every new diode
-# to the net's trunk above the input's own Metal2; each round routed the
-# block again for 5 to 9 minutes at 8 threads (runs/release_9.rst).
+# round at a time, up to ANTENNA_ITERATIONS rounds; with stop_when_same,
+# stop once a round leaves the same nets over the rule. On the top of
+# candidate runs 8 and 9 the detailed route's rounds left 9, 6, 2, 2 and 2
+# nets and the first ECO round's 3, 3, 2, 2 and 2, the last ones partition
+# inputs where the router joined every new diode to the net's trunk above
+# the input's own Metal2; each round routed the block again for 5 to 9
+# minutes at 8 threads (runs/release_9.rst). The ECO rounds do not stop
+# early: on the top of runs/top_route_5.rst the stop left one such net
+# after the last ECO round, and sign-off's antenna check, which reads the
+# final database with the flow's charged gate areas, failed on it, where
+# in run 9 the last round's fourth diode round had cleared its net.
 # Returns the nets still over the rule.
-proc repair_signal_antennas {route_arguments report} {
+proc repair_signal_antennas {route_arguments report {stop_when_same 1}} {
     set rounds 0
     set last {}
     set nets [signal_antenna_nets $report]
     while {[llength $nets] && $rounds < $::env(ANTENNA_ITERATIONS)} {
-        if {$rounds && $nets eq $last} {
+        if {$stop_when_same && $rounds && $nets eq $last} {
             puts "antenna repair: round $rounds left the same [llength $nets] nets over the rule"
             break
         }
@@ -397,8 +402,8 @@ proc repair_signal_antennas {route_arguments report} {
 # it: the router reached the input from the buffer over Metal3 as well,
 # and the input's Metal2 read a higher ratio than before
 # (runs/release_9.rst).
-proc protect_signal_nets {route_arguments report} {
-    return [repair_signal_antennas $route_arguments $report]
+proc protect_signal_nets {route_arguments report {stop_when_same 1}} {
+    return [repair_signal_antennas $route_arguments $report $stop_when_same]
 }
 
 # Protect the clock nets that a route leaves over the antenna rule: clock

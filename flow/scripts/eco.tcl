@@ -521,7 +521,9 @@ global_connect
 # Route the changed nets, then repair the antennas they break
 set arguments [list -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1 -output_drc $out/reports/eco_${round}_drc.rpt]
 detailed_route {*}$arguments
-protect_signal_nets $arguments $out/reports/antennas_signal_eco_$round.rpt
+# Every diode round, with no stop on a round that clears nothing: the
+# database of the round that ends the ECO is the one signed off
+protect_signal_nets $arguments $out/reports/antennas_signal_eco_$round.rpt 0
 protect_clock_nets $arguments ECO_ROUTE_ADJUSTMENTS
 check_antennas -report_file $out/reports/antennas_eco_$round.rpt
 check_clock_diodes

@@ -48,12 +48,19 @@ deda7d8 buffers such gates. Candidate run 9 (`runs/release_9.rst`), of
 (setup +0.116 ns, hold +0.049 ns); the top's sign-off read SIGNOFF OPEN
 with only `record` open, and flat timing and the stricter deck passed.
 The run needs about 7 hours and was ended before its idle power, flat IR
-and hand-off steps gave a verdict. 8626034
-routes only the buffered clock nets before any second route of the whole
-top and stops diode rounds that clear no net, and a543cb7 keeps the
-partition pins' clock slews within the ECO's limit; no routed top has
-been built with either. Release 1.1 is not signed off until one
-`make signoff` passes every step.
+and hand-off steps gave a verdict. 8626034 routes only the buffered clock
+nets before any second route of the whole top and stops diode rounds that
+clear no net, and a543cb7 keeps the partition pins' clock slews within
+the ECO's limit. A development top with both (`runs/top_route_5.rst`,
+built by `make` at 8 threads on run 9's partition) took 124 minutes from
+the tree to the GDS (run 9: about 226), with setup +0.113 ns and hold
++0.049 ns after two ECO rounds; flat timing, scan, four-state, outline,
+clock-pin slew, the stricter deck and idle power (14.93% against 15%)
+passed on it. Its sign-off failed `antenna` on one top net into a
+partition input, which the diode rounds' new stop had left over the rule
+after the last ECO round; the ECO rounds' diode rounds no longer stop
+early, and that change has yet to be built through a whole top. Release
+1.1 is not signed off until one `make signoff` passes every step.
 
 The RTL was frozen at 4c10554 and changed twice after it, for idle power
 (`runs/idle_gating.rst`) and for the partition's setup path through the
@@ -135,36 +142,46 @@ signed off, and these items are open or listed:
 * Release 1.1 is not marked. No `make signoff` of the current state has
   run to its end. These items are open; those that fail a check are listed
   in `signoff/pending`:
-  * No release run fits a session. Candidate run 9 (`runs/release_9.rst`,
-    0e09c44) took 60 minutes for the partition, 4 h 03 min for the top
-    (its detailed route 2 h, of which 55 minutes routed the whole block
-    again for two buffered clock gates; its three ECO rounds 104 minutes)
-    and would have needed about 2 hours more for the idle power run's gate
-    simulation, about 7 hours in all. 8626034 routes only the buffered
-    clock nets first and stops diode rounds that leave the same nets, which
-    by run 9's parts leaves about 5.7 hours: still over the session's six
-    hours less the time to record a run. The strand after the top's GDS has
-    to be shortened as well.
-  * The top of run 9 is built: setup +0.116 ns, hold +0.049 ns, flat timing
-    least setup +0.093 ns and least hold +0.017 ns (at the top's input
-    `rx1_i[0]`), scan 31 chains, outline, clock-pin slew and the stricter
-    deck passed, and `signoff` passed 29 checks, DRC and LVS among them,
+  * No release run has yet ended inside a session. Candidate run 9
+    (`runs/release_9.rst`, 0e09c44) needed about 7 hours. By the parts of
+    the development top of `runs/top_route_5.rst` (tree to GDS 124
+    minutes at 8 threads, its checks after the GDS 89 minutes for the idle
+    power strand) and run 9's partition (60 minutes) and top synthesis to
+    placement (about 7 minutes), a run needs about 4 h 40 min, more if the
+    ECO's diode rounds, which no longer stop early, run all five.
+  * The development top of `runs/top_route_5.rst` failed `signoff`'s
+    `antenna` check: `net2731` into `u_eq1/tap_data[28]`, ratio 571.05
+    against 200 on Metal2. `signoff` reads the flow's final database,
+    whose partition master carries the flow's charged gate areas, so it
+    judges the flow's own view; the stricter deck on the same top's GDS
+    found no marker. The input is stated as a bare gate with an inside
+    ratio of 187.28, which leaves the top about 4.8 um of Metal2, and the
+    router runs 13.5 um of Metal2 from the pin; five partition inputs have
+    an inside ratio over 170. The stop that 8626034 gave the diode rounds
+    left the net after the last ECO round, where run 9's five rounds had
+    cleared their net; the ECO rounds' diode rounds now run all five
+    rounds while a net is over. A diode at the pin, a Metal2 keepout on
+    the pin's track and a separate antenna stage were tried and dropped
+    (the record says why). The lasting fix is in the partition: a lower
+    inside ratio, or a diode that its wire joins on the pin's layer, at
+    those inputs.
+  * Idle power on that top: 14.93% of the workload's standard-cell power
+    against 15% (release 1.0: 14.44%), a margin of 0.07 points.
+  * The top of run 9: setup +0.116 ns, hold +0.049 ns, flat timing least
+    setup +0.093 ns and least hold +0.017 ns (at the top's input
+    `rx1_i[0]`), and `signoff` passed 29 checks, DRC and LVS among them,
     with `record` open (`excepted_endpoints` 6,470 against release 1.0's
-    6,466). Its idle power, flat IR and hand-off gave no verdict, so the
-    top's figures in `runs/signoff.csv` are still release 1.0's.
-  * Partition clock offsets on that top: -0.028, -0.102, -0.006 and
-    -0.190 ns from the top's mean at slow, against 0.13 to 0.21 ns early,
-    spread 0.184 ns against at most 0.143. The tree's trim had left a
-    buf_4 and a buf_8 trim and a buf_4 wire buffer at three pins, and the
-    ECO buffered two pins ahead of the trim. a543cb7 holds every size to
-    the ECO's clock-pin slew of 0.15 ns; by the global route of a trial on
-    the same placement the pins read 0.060 to 0.108 ns and the offsets
-    -0.101 to -0.169 ns. No routed top shows it yet.
-  * Two top nets into partition inputs (`u_eq3/tap_data[28]`,
-    `u_eq1/tap_data[28]`) stay over the flow's charged antenna view, since
-    the router joins their diodes above the inputs' Metal2; `signoff`'s
-    antenna check and the stricter deck passed on a development top built
-    the same way (`runs/release_9.rst`).
+    6,466). The top's figures in `runs/signoff.csv` are still release
+    1.0's.
+  * Partition clock offsets, from the top's mean at slow, against 0.13 to
+    0.21 ns early with a spread of at most 0.143 ns: on run 9's top
+    -0.028, -0.102, -0.006 and -0.190 ns (spread 0.184); on the
+    development top of a543cb7 -0.123, -0.077, -0.066 and -0.161 ns
+    (spread 0.095), where `u_eq1` and `u_eq3` stood at their largest trim
+    sizes. Flat timing passed on both.
+  * The top's port registers stood 0.452 ns from the mean at slow on the
+    development top's final stage, inside the flow's 0.5 ns guard (run 9:
+    0.379).
   * The partition's port registers. The trace (`runs/port_clock_trace.rst`)
     found the free tree's trunk crossing the SRAM column upright, 0.82 ns
     late at global route on a fresh build of fd095ba. The tree stage now
@@ -187,7 +204,10 @@ signed off, and these items are open or listed:
     rule (44 minutes), and by 0.013, 0.092 and 0.004 ns on the
     partition of candidate run 8 (as on the development build of 5fe8982).
     Run 6's last round left one SRAM address pin at 0.61 ns of slew
-    against 0.60 ns.
+    against 0.60 ns. On run 9's top the gaps were -0.031, -0.012 and
+    +0.001 ns, and on the development top of `runs/top_route_5.rst` -0.142
+    ns in the first round (from `stores_ready_reg` into an estimate
+    store's address register; not traced) and -0.001 ns in the second.
 * Mutant survivors that the bars allow are listed in `runs/bench_2.rst`
   and `runs/bench_3.rst`: six in the partition. The top's draw has one
   more, `u_arbiter.held[0]` stuck at 0. `make held_proof` proves by
