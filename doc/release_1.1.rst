@@ -106,7 +106,8 @@ the rule (8626034): at the top the last ones are partition inputs whose
 diodes the router joins above the input's Metal2. In the ECO rounds that
 stop left one such net on the final top of ``runs/top_route_5.rst``, and
 ``signoff``'s antenna check, which reads the flow's charged view, failed
-on it; the ECO rounds' diode rounds run all five again.
+on it; the ECO rounds' diode rounds run all five again (c81f391), which
+on a copy of that top's route did not clear the net.
 
 **Partition clocks and flat hold.** In run 3 the partitions' registers stood
 0.20 to 0.50 ns before the top's at slow (``runs/clock_offsets.rst``), and
@@ -217,7 +218,8 @@ of ``runs/top_route_5.rst``.
   ``runs/top_route_5.rst``: ``net2731`` into ``u_eq1/tap_data[28]``,
   571.05 against 200 on Metal2. Five partition inputs have an inside ratio
   over 170, which leaves a top wire about 5 um of Metal2 at the pin; the
-  lasting fix is in the partition.
+  lasting fix is in the partition, and until then a release run is
+  expected to fail there.
 * Idle power on that top: 14.93% against 15%.
 * The partitions' clock offsets: on run 9's top -0.028, -0.102, -0.006
   and -0.190 ns from the top's mean at slow, spread 0.184 ns; on the

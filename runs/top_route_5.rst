@@ -233,18 +233,23 @@ not kept; its last form is not committed.
   stages' and the ECO rounds' sessions, which reach the repair through
   their own steps, did not crash there.
 
-The fix taken instead is in the ECO rounds themselves: their diode rounds
-no longer stop on a round that leaves the same nets (the routing stage's
-rounds still do), as in run 9, where the last ECO round's fourth diode
-round cleared such a net. It is under trial on a copy of this build's
-``detail_route.odb`` (below).
+The ECO rounds' diode rounds no longer stop on a round that leaves the
+same nets (c81f391; the routing stage's rounds still do), as in run 9,
+where the last ECO round's fourth diode round cleared such a net. On a
+copy of this build's route that did not clear ``net2731`` (below).
 
 ECO rounds with every diode round
 ---------------------------------
 
-``eco.tcl`` with every diode round (the change above) ran by hand, round
-after round as the ECO stage runs them, on a copy of this build's
-``detail_route.odb`` (``/var/cache/kgde-dev12c``), at 8 threads, from
-21:16 UTC. Its first round's diode rounds took the nets over the rule
-to 6, 2 and 1, as this build's had before its stop ended them with
-``net2731`` left; the trial's rounds went on. The trial had not ended when this record was written.
+``eco.tcl`` with every diode round (the change above, c81f391) ran by
+hand, round after round as the ECO stage runs them, on a copy of this
+build's ``detail_route.odb`` (``/var/cache/kgde-dev12c``), at 8 threads,
+from 21:16 UTC. Its first round gave this build's figures (setup
+-0.009 ns, hold +0.048 ns, 10 electrical misses, gap -0.142 ns) and ran
+all five diode rounds, in 38.5 minutes against 21 here, leaving 6, 2, 1,
+1 and 1 nets over the rule: ``net2731`` stayed. Its second round's diode
+rounds left ``net2731`` after each of the first four; the trial was ended
+at 22:19 UTC, in the fifth. On this top, then, every diode round does not
+clear the net either: the change gives the rounds the chance that cleared
+run 9's net, at up to about 4 minutes a round, and the lasting fix is a
+lower inside ratio at those partition inputs.

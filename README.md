@@ -59,8 +59,10 @@ clock-pin slew, the stricter deck and idle power (14.93% against 15%)
 passed on it. Its sign-off failed `antenna` on one top net into a
 partition input, which the diode rounds' new stop had left over the rule
 after the last ECO round; the ECO rounds' diode rounds no longer stop
-early, and that change has yet to be built through a whole top. Release
-1.1 is not signed off until one `make signoff` passes every step.
+early, but on a copy of that top's route they did not clear the net
+either; the partition inputs with the highest inside ratios need a fix
+in the partition. Release 1.1 is not signed off until one `make signoff`
+passes every step.
 
 The RTL was frozen at 4c10554 and changed twice after it, for idle power
 (`runs/idle_gating.rst`) and for the partition's setup path through the
@@ -98,8 +100,8 @@ sign the design off. The project writes no copy of its checks.
 
 The test command is `make ci`. `.ci/run` installs what the project's own
 scripts need and calls it on a clean checkout. A run from a clean clone of
-commit a4ddb8a with an empty home folder passed every step in 17 minutes
-8 seconds on 15 cores, beside other runs.
+commit c81f391 with an empty home folder passed every step in 18 minutes
+31 seconds on 15 cores, beside other runs.
 
 | Command | What it does |
 |---|---|
@@ -160,11 +162,13 @@ signed off, and these items are open or listed:
     an inside ratio over 170. The stop that 8626034 gave the diode rounds
     left the net after the last ECO round, where run 9's five rounds had
     cleared their net; the ECO rounds' diode rounds now run all five
-    rounds while a net is over. A diode at the pin, a Metal2 keepout on
-    the pin's track and a separate antenna stage were tried and dropped
-    (the record says why). The lasting fix is in the partition: a lower
-    inside ratio, or a diode that its wire joins on the pin's layer, at
-    those inputs.
+    rounds while a net is over (c81f391), but on a copy of that top's
+    route nine such rounds did not clear the net. A diode at the pin, a
+    Metal2 keepout on the pin's track and a separate antenna stage were
+    tried and dropped (the record says why). The lasting fix is in the
+    partition: a lower inside ratio, or a diode that its wire joins on
+    the pin's layer, at those inputs. Until then a release run of this
+    flow is expected to fail the top's antenna check.
   * Idle power on that top: 14.93% of the workload's standard-cell power
     against 15% (release 1.0: 14.44%), a margin of 0.07 points.
   * The top of run 9: setup +0.116 ns, hold +0.049 ns, flat timing least
