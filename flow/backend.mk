@@ -32,6 +32,9 @@ export ROUTE_ADJUSTMENTS ?= Metal1:0.3 Metal2:0.3 Metal3:0.2 Metal4:0.3 Metal5:0
 export ECO_ROUTE_ADJUSTMENTS ?= Metal1:0.3 Metal2:0.3 Metal3:0.1 Metal4:0.3 Metal5:0.1
 export ROUTE_CONGESTION_ITERATIONS := 20
 export DIODE_CELL := sg13g2_antennanp
+# Rows from a pin's edge within which an input port's diode stands on the
+# pin's track (flow/scripts/port_diodes.tcl)
+export PORT_DIODE_TRACK_ROWS := 6
 export ANTENNA_ITERATIONS := 5
 export ANTENNA_MARGIN := 10
 # A clock net that its routes leave over the antenna rule gets this buffer
@@ -56,7 +59,7 @@ EMPTY_ALLOWED := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_c
 KLAYOUT := klayout -zz
 
 # Stages from the tree to the final database
-BACKEND_FILES := flow/scripts/backend.tcl flow/scripts/clock_detour.tcl flow/backend.mk
+BACKEND_FILES := flow/scripts/backend.tcl flow/scripts/clock_detour.tcl flow/scripts/port_diodes.tcl flow/backend.mk
 INPUT_cts := $(OUT)/detail_place.odb $(BACKEND_FILES)
 INPUT_post_cts := $(OUT)/cts.odb $(BACKEND_FILES)
 INPUT_global_route := $(OUT)/post_cts.odb $(BACKEND_FILES)

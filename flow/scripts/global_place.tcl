@@ -1,5 +1,6 @@
 # Global placement
 source flow/scripts/common.tcl
+source flow/scripts/port_diodes.tcl
 open_stage pdn
 check_constrained 0
 set_dont_use $::env(DONT_USE)
@@ -99,6 +100,9 @@ foreach channel $channels {
     puts [format "channel blocked: x %.2f-%.2f y %.2f-%.2f um" \
         [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($y2) / $dbu}]]
 }
+
+# Reserve the input ports' diodes by their pins
+reserve_port_diodes $block
 
 # Place by wire length; timing-driven placement stays off on this kit with scan
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -skip_io

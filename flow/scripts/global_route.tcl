@@ -1,6 +1,7 @@
 # Global routing
 source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
+source flow/scripts/port_diodes.tcl
 set ::clock_tree_built 1
 open_stage post_cts
 set_dont_use $::env(DONT_USE)
@@ -29,103 +30,9 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX
 global_route -start_incremental
 detailed_placement
 
-# Put a diode beside each input port, named without brackets, which the
-# extracted parasitics would escape and timing then miss. The level's own
-# check never sees the wire that the top brings to the pin. The abstract
-# passes the diode's area on to the top's check only where the diode joins
-# the pin on the pin's layer or below, so it stands in the free site
-# nearest the pin, once the repairs have placed their cells, and is not
-# legalized: diodes legalized at the pins moved the clock tree and the
-# repairs by up to 160 um, and diodes placed before the repairs left the
-# hold buffers no room and global routing overflowed. Clock ports get none,
-# since a diode would load the tree.
-set diode [[ord::get_db] findMaster $::env(DIODE_CELL)]
-set diode_width [$diode getWidth]
-
-# Note each row segment's cells and hard blockages, by the row's place
-set rows {}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_origin [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
-}
-set used {}
-set obstacles {}
-foreach inst [$block getInsts] {
-    lappend obstacles [$inst getBBox]
-}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        lappend obstacles [$blockage getBBox]
-    }
-}
-foreach box $obstacles {
-    set first [expr {$row_origin + (([$box yMin] - $row_origin) / $row_height) * $row_height}]
-    for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
-        dict lappend used $y [list [$box xMin] [$box xMax]]
-    }
-}
-
-# Return the free spot nearest a point as {x y orient}, with a site to
-# spare on each side
-proc free_spot {width x y} {
-    global rows used
-    set best {}
-    dict for {row_y segments} $rows {
-        if {$best ne {} && abs($row_y - $y) > [lindex $best 3]} continue
-        set spans [lsort -integer -index 0 [expr {[dict exists $used $row_y] ? [dict get $used $row_y] : {}}]]
-        foreach segment $segments {
-            lassign $segment row_min row_max site orient
-            set start $row_min
-            set gaps {}
-            foreach span $spans {
-                lassign $span from to
-                if {$to <= $row_min || $from >= $row_max} continue
-                if {$from > $start} {
-                    lappend gaps [list $start $from]
-                }
-                set start [expr {max($start, $to)}]
-            }
-            lappend gaps [list $start $row_max]
-            foreach gap $gaps {
-                lassign $gap from to
-                set low [expr {$from + $site}]
-                set high [expr {$to - $site - $width}]
-                set spot [expr {min(max($x - $width / 2, $low), $high)}]
-                set spot [expr {$row_min + (($spot - $row_min + $site - 1) / $site) * $site}]
-                if {$spot < $low || $spot > $high} continue
-                set distance [expr {abs($spot + $width / 2 - $x) + abs($row_y - $y)}]
-                if {$best eq {} || $distance < [lindex $best 3]} {
-                    set best [list $spot $row_y $orient $distance]
-                }
-            }
-        }
-    }
-    return $best
-}
-
-set diodes 0
-set clocks [clock_nets]
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-    set net [$bterm getNet]
-    if {$net in $clocks} continue
-    set pin [$bterm getBBox]
-    set spot [free_spot $diode_width [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-    if {$spot eq {}} {
-        error "no free site for the diode of [$bterm getName]"
-    }
-    lassign $spot x y orient
-    set inst [odb::dbInst_create $block $diode [string map {[ _ ] _} "port_diode_[$bterm getName]"]]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    dict lappend used $y [list $x [expr {$x + $diode_width}]]
-    incr diodes
-}
-puts "port diodes $diodes"
+# Join each input port's diode, reserved by its pin before global
+# placement (flow/scripts/port_diodes.tcl), now that the repairs are done
+puts "port diodes [connect_port_diodes $block]"
 
 check_placement -verbose
 # The incremental route cannot rip up the routes that it keeps, and where
