@@ -73,9 +73,18 @@ Statement                      What it counts
 ``ANTENNAPARTIALCUTAREA``      the inside wire's cuts by layer
 =============================  ===================================================
 
-Every input except ``clk`` has a diode inside (``port_diode_*``), placed
-in the free site nearest the pin after the global route's repairs. A checker such as OpenROAD's credits a
-pin's stated diffusion from the pin's own layer up, so the abstract states
+Every input except ``clk`` has a diode inside (``port_diode_*``). The flow
+reserves it before global placement in the rows nearest the pin, fixed
+there: for a pin on Metal2 at the south edge, with the diode's own pin on
+the pin's track within a site and a half, so that one straight Metal2 wire
+joins them; for a pin on Metal3 at the west edge, in the free spot
+nearest it. Global route joins each diode to its port's net once its
+repairs are done (``flow/scripts/port_diodes.tcl``). The top reserves
+the diodes of its own inputs the same way. Until 90ab5db the diodes were
+placed after those repairs, in the free site nearest the pin; in run 9's
+partition they stood 23 to 63 um from their pins, and the router joined
+103 of the 140 above the pin's layer (``runs/release_10.rst``). A checker
+such as OpenROAD's credits a pin's stated diffusion from the pin's own layer up, so the abstract states
 a diode or driver only where the partition's wire reaches it without
 climbing above the pin's layer. Where the wire joins it higher, a gate
 inside meets your wire at the pin's layer before any diffusion, and the
@@ -109,19 +118,19 @@ rounds they run all five while a net is over, since the database of the
 last ECO round is the one signed off. The flow does not stop on a net
 left over the rule: sign-off's antenna check, which reads the flow's
 final database with its charged gate areas, judges it, and so does the
-stricter deck on the GDS. At the top the nets that the rounds leave are
-wires into partition inputs that the abstract states as bare gates
-(above): the flow's view charges the gate with the partition's inside
-ratio, and the router joins the diodes to the wire above the pin's Metal2.
-Five inputs have an inside ratio over 170 (``tap_data[28]``,
-``tap_data[22]``, ``tap_data[47]``, ``tap_data[16]`` and ``pref_sel[1]``;
-``runs/top_route_5.rst``), which leaves a wire about 5 um of Metal2 at
-the pin. On the development top of that record one such net stayed over
-the rule after the last ECO round, whose diode rounds then still stopped
-early, and sign-off's antenna check failed on it; on candidate run 9's
-top the last round's rounds cleared every net. If your own checker charges
-a partition pin as the flow does, keep your wire to such a pin short on
-Metal2, or protect it on your side of the edge.
+stricter deck on the GDS. Before 90ab5db the nets that the rounds left at
+the top were wires into partition inputs that the abstract stated as bare
+gates, with inside ratios up to 187.28 (``tap_data[28]``,
+``runs/top_route_5.rst``), and on the development top of that record
+sign-off's antenna check failed on one of them. In release run 10's
+partition (``runs/release_10.rst``) 138 of the 140 diode inputs state
+their diode, and the bare gates are ``cfg_dwell[3]`` (inside ratio
+62.41), ``tap_data[30]`` (53.02), whose diodes join on Metal3, and
+``clk``. On that run's top every diode round and ECO round left no net
+over the rule, sign-off's antenna check passed and the stricter deck
+found no marker. If your own checker charges a bare-gate partition pin as
+the flow does, keep your wire to it within the ratio that the abstract
+leaves, or protect it on your side of the edge.
 
 The kit's SRAM LEFs state each input's own antenna ratio inside the macro
 (``ANTENNAMAXAREACAR``, up to 82.4 on the dual-port macro), which
@@ -176,8 +185,14 @@ within 0.160 ns. Candidate run 8, ``make signoff`` from a clean checkout
 of 4f48525, built the same partition, byte for byte: the guard read
 0.207, 0.209, 0.200 and 0.274 ns at slow at the tree, after its repairs,
 at global route and at the final stage, and 0.128 ns at fast at final
-(``runs/release_8.rst``). The figure of the release build comes with
-release 1.1.
+(``runs/release_8.rst``). Candidate run 10, ``make signoff`` from a
+clean checkout of 90ab5db, read 0.261, 0.266, 0.156 and 0.255 ns at slow
+at the same four stages, and 0.157, 0.158, 0.087 and 0.135 ns at fast
+(``runs/release_10.rst``); the figure of the release build comes with
+release 1.1. At the top, the partitions' registers stood -0.052, -0.057,
+-0.163 and -0.071 ns from the top's mean at slow in that run (``u_eq0``
+to ``u_eq3``), and the top's own port registers within 0.457 ns of its
+mean.
 
 ``ring_clk`` (25 MHz) is asynchronous to ``clk``. It has a tree of its own
 at the top and does not enter the partitions. In scan shift both clocks run

@@ -30,30 +30,41 @@ hours, before idle power, flat IR and the hand-off gave a verdict
 took 124 minutes from the tree to the GDS and passed flat timing, scan,
 four-state, outline, clock-pin slew, the stricter deck and idle power,
 but its sign-off failed ``antenna`` on one net into a partition input
-(below, Known open items). ``make signoff`` has 17 steps, since the
-stricter antenna deck runs on both levels.
+(below, Known open items). 90ab5db reserves the partition's port diodes
+by their pins, and candidate run 10 (``runs/release_10.rst``), ``make
+signoff`` from a clean checkout of 90ab5db, ran to its end in 3 h 43 min:
+16 of its 17 steps passed, ``signoff``'s antenna check among them at both
+levels, and ``signoff run --release`` gave SIGNOFF PASS at both levels of
+its build, but its idle power step failed at 15.03% against 15%. ``make
+signoff`` has 17 steps, since the stricter antenna deck runs on both
+levels.
 
 ==========================  ========================================  ========================
-Step                        Release 1.0 (``runs/release_2.rst``)      Candidate run 9
+Step                        Release 1.0 (``runs/release_2.rst``)      Candidate run 10
 ==========================  ========================================  ========================
 ``kgde_eq`` sign-off        SIGNOFF PASS, 30 checks                   SIGNOFF PASS, 29 checks
                                                                       (lock read N/A outside
-                                                                      the usual checkout)
+                                                                      the usual checkout);
+                                                                      ``--release`` PASS, 30
 ``kgde_top`` sign-off       SIGNOFF PASS, 31 checks                   SIGNOFF OPEN, 29 passed,
-                                                                      ``record`` open
-flat timing                 least setup +0.051, hold +0.049 ns        least setup +0.093,
-                                                                      hold +0.017 ns
-flat IR drop                worst 0.91% against 3% per rail           not reached
-idle power                  14.44% against 15%                        ended while it ran
+                                                                      ``record`` open;
+                                                                      ``--release`` PASS, 31,
+                                                                      after ``--record``
+                                                                      (not committed)
+flat timing                 least setup +0.051, hold +0.049 ns        least setup +0.134,
+                                                                      hold +0.033 ns
+flat IR drop                worst 0.91% against 3% per rail           worst 1.05%
+idle power                  14.44% against 15%                        15.03%: FAIL
 scan shift                  6 chains and 31 chains                    6 chains (1,715 flops)
                                                                       and 31 chains (9,358)
 four-state run              no control output unknown                 none of 8 (partition),
                                                                       none of 15 (top)
-clock-pin slew              worst 0.088 ns at slow                    passed (191 s)
-outline                     1.596:1 and 1.249:1, 39.84 um channels    passed at both levels
+clock-pin slew              worst 0.088 ns at slow                    worst 0.118 ns at slow
+outline                     1.596:1 and 1.249:1, 39.84 um channels    the same
 stricter antenna deck       not a step, six gates above 200 at top    no marker at either
                                                                       level
-hand-off                    22 files with their manifest              not reached
+hand-off                    22 files with their manifest              24 files, every SDC
+                                                                      read back
 ==========================  ========================================  ========================
 
 Changes since release 1.0
@@ -86,8 +97,11 @@ port diode in the free site nearest its pin, placed after the global
 route's repairs without legalization (e2b7dc9, c4bf0f8, 1058e56). The
 abstract states an input's diode only where the partition's wire joins it
 on the pin's layer or below, and otherwise states a bare gate whose own
-ratio is the inside metal below the diode's layer (2970c91). The repair
-keeps diodes off clock nets. In run 4, 97 of the 139 diode inputs read as
+ratio is the inside metal below the diode's layer (2970c91). Since
+90ab5db each port diode is reserved before global placement by its pin,
+on the pin's track, and joined at global route: in run 10's partition 138
+of the 140 diodes join on the pin's layer, against 37 in run 9's. The
+repair keeps diodes off clock nets. In run 4, 97 of the 139 diode inputs read as
 bare gates (own ratio at most 151.7), neither level held a diode on a clock
 net, and the stricter deck found no gate above 200 inside a partition. A
 clock net that breaks the rule after detailed routing or an ECO round now
@@ -107,7 +121,9 @@ diodes the router joins above the input's Metal2. In the ECO rounds that
 stop left one such net on the final top of ``runs/top_route_5.rst``, and
 ``signoff``'s antenna check, which reads the flow's charged view, failed
 on it; the ECO rounds' diode rounds run all five again (c81f391), which
-on a copy of that top's route did not clear the net.
+on a copy of that top's route did not clear the net. On candidate run 10's top, with
+the reserved diodes, every diode round and ECO round left no net over the
+rule, and ``signoff``'s antenna check passed at both levels.
 
 **Partition clocks and flat hold.** In run 3 the partitions' registers stood
 0.20 to 0.50 ns before the top's at slow (``runs/clock_offsets.rst``), and
@@ -204,34 +220,27 @@ arrivals of the 1.1 SDC files will come from the release run.
 Known open items
 ----------------
 
-These items stand in ``signoff/pending`` and the README, from runs 5 to 9
-(``runs/release_5.rst`` to ``runs/release_9.rst``) and the development top
-of ``runs/top_route_5.rst``.
+These items stand in ``signoff/pending`` and the README, from candidate
+run 10 (``runs/release_10.rst``) and the runs before it.
 
-* No release run of the current flow has ended: by candidate run 9's
-  times a run needed about 7 hours; by the development top of
-  ``runs/top_route_5.rst`` about 4 h 40 min. Runs 8 and 9 built the
-  partition by ``make signoff`` from a clean checkout and signed it off:
-  port registers within 0.274 ns of the mean at slow (0.128 ns at fast)
-  at final, setup +0.077 ns, every FIR stage group at +0.109 ns or more.
-* ``signoff``'s antenna check failed on the development top of
-  ``runs/top_route_5.rst``: ``net2731`` into ``u_eq1/tap_data[28]``,
-  571.05 against 200 on Metal2. Five partition inputs have an inside ratio
-  over 170, which leaves a top wire about 5 um of Metal2 at the pin; the
-  lasting fix is in the partition, and until then a release run is
-  expected to fail there.
-* Idle power on that top: 14.93% against 15%.
-* The partitions' clock offsets: on run 9's top -0.028, -0.102, -0.006
-  and -0.190 ns from the top's mean at slow, spread 0.184 ns; on the
-  development top of a543cb7 -0.123, -0.077, -0.066 and -0.161 ns, spread
-  0.095 ns, against 0.13 to 0.21 ns early and a spread of at most
-  0.143 ns. Flat timing passed on both.
-* The ECO's rounds missed their own estimates by up to 0.346 ns in run 6,
-  where a clock net over the antenna rule made a round route the whole
-  block again, by 0.092 ns in run 8's partition, and by 0.142 ns in the
-  first round of the development top of ``runs/top_route_5.rst``.
-* ``runs/signoff.csv`` holds release 1.0's top figures: no top sign-off
-  of the current state has been recorded.
+* Idle power on run 10's top: 15.03% against 15% (release 1.0: 14.44%).
+  About half of the idle power is in the partitions' clock trees ahead
+  of their registers' gating; the fix is not yet made.
+* ``runs/signoff.csv`` holds release 1.0's top figures: no release run of
+  the current state has passed every step.
+* The partitions' clock offsets on run 10's top: -0.052, -0.057, -0.163
+  and -0.071 ns from the top's mean at slow, spread 0.111 ns, against
+  0.13 to 0.21 ns early and a spread of at most 0.143 ns. Flat timing
+  passed.
+* The top's port registers stood 0.457 ns from the mean at global route,
+  inside the flow's 0.5 ns guard.
+* The partition's FIR stage stood at +0.136 ns on run 10's final
+  partition, and its worst path at the flow's final stage at +0.012 ns.
+* The ECO's rounds against their own estimates: within 0.013 ns on run
+  10 at both levels; up to 0.346 ns in run 6 and 0.142 ns on the
+  development top of ``runs/top_route_5.rst``.
+* Two partition inputs stand as bare gates in the abstract
+  (``cfg_dwell[3]``, ``tap_data[30]``; inside ratios 62.41 and 53.02).
 * The mutant survivors of release 1.0 remain. ``make held_proof`` proves
   that ``u_arbiter.held`` is never set at ``CORRELATORS`` = 1
   (``runs/held_proof.rst``).

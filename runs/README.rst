@@ -343,3 +343,12 @@ named in the first column.
      - 0
      - router 0; sign-off antenna FAIL (571.05 against 200); stricter deck clean
      - 384,758
+   * - ``release_10.rst``
+     - both
+     - ``make signoff`` of 90ab5db (port diodes reserved by their pins) from a clean checkout, in 3 h 43 min: 16 of 17 steps passed, sign-off antenna passed at both levels, ``--release`` passed on both levels of its build; ``idle_power`` failed at 15.03% against 15%
+     - partition +0.012; top +0.166
+     - 0.000; 0.000
+     - +0.052 and +0.050 (fast)
+     - 0
+     - clean at both levels (sign-off antenna, stricter deck)
+     - 338,039 and 384,751

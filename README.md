@@ -30,39 +30,18 @@ change the antenna repair, the partition's port diodes and abstract, the
 partition clocks at the top, the top's clock tree, the partition's clock
 routing layers, clock tree and ECO, the hand-off constraints, the crossing
 list and the floorplan check, and add a proof of the fit queue's holding
-slot. Candidate run 5 (`runs/release_5.rst`) built the top with the
-clock-tree and antenna fixes on run 4's partition. The partition's port
-registers stood late on their clock tree, 0.49 ns in run 5's final
-partition and 0.82 ns by the global route of a fresh build, so that a
-`make` run stopped at the flow's 0.5 ns guard. The tree's trunk crossed
-the SRAM column where the clock layers have no upright track
-(`runs/port_clock_trace.rst`). The tree stage now
-keeps the trunk off those crossings and regroups the free tree's leaves.
-Release runs 6 and 7 (`runs/release_6.rst`, `runs/release_7.rst`) were
-the first `make signoff` runs of this state and stopped in the partition.
-Candidate run 8 (`runs/release_8.rst`), `make signoff` from a clean
-checkout of 4f48525, built the partition and signed it off, and stopped
-in the top's detailed routing on two clock nets over the antenna rule;
-deda7d8 buffers such gates. Candidate run 9 (`runs/release_9.rst`), of
-0e09c44, passed every partition step again and built the top to GDS
-(setup +0.116 ns, hold +0.049 ns); the top's sign-off read SIGNOFF OPEN
-with only `record` open, and flat timing and the stricter deck passed.
-The run needs about 7 hours and was ended before its idle power, flat IR
-and hand-off steps gave a verdict. 8626034 routes only the buffered clock
-nets before any second route of the whole top and stops diode rounds that
-clear no net, and a543cb7 keeps the partition pins' clock slews within
-the ECO's limit. A development top with both (`runs/top_route_5.rst`,
-built by `make` at 8 threads on run 9's partition) took 124 minutes from
-the tree to the GDS (run 9: about 226), with setup +0.113 ns and hold
-+0.049 ns after two ECO rounds; flat timing, scan, four-state, outline,
-clock-pin slew, the stricter deck and idle power (14.93% against 15%)
-passed on it. Its sign-off failed `antenna` on one top net into a
-partition input, which the diode rounds' new stop had left over the rule
-after the last ECO round; the ECO rounds' diode rounds no longer stop
-early, but on a copy of that top's route they did not clear the net
-either; the partition inputs with the highest inside ratios need a fix
-in the partition. Release 1.1 is not signed off until one `make signoff`
-passes every step.
+slot (`doc/release_1.1.rst`). Candidate runs 5 to 9 (`runs/release_5.rst`
+to `runs/release_9.rst`) and the development top of
+`runs/top_route_5.rst` found and fixed the faults on the way; the last of
+them, a top net into a partition input over the antenna rule, came from
+port diodes that the partition's router joined above the pin's layer, and
+90ab5db reserves each diode by its pin before placement. Candidate run 10
+(`runs/release_10.rst`), `make signoff` from a clean checkout of 90ab5db,
+ran to its end in 3 h 43 min: 16 of its 17 steps passed, `signoff`'s
+antenna check among them at both levels, and `signoff run --release` gave
+SIGNOFF PASS on both levels of its build. Its idle power step failed at
+15.03% against the specification's 15%, so release 1.1 is not signed off;
+the renewed top figures of that build were not committed.
 
 The RTL was frozen at 4c10554 and changed twice after it, for idle power
 (`runs/idle_gating.rst`) and for the partition's setup path through the
@@ -141,77 +120,42 @@ Release 1.0 stays the signed-off release: nothing that the specification
 or `signoff` asks for is open in it. The commits since then are not yet
 signed off, and these items are open or listed:
 
-* Release 1.1 is not marked. No `make signoff` of the current state has
-  run to its end. These items are open; those that fail a check are listed
-  in `signoff/pending`:
-  * No release run has yet ended inside a session. Candidate run 9
-    (`runs/release_9.rst`, 0e09c44) needed about 7 hours. By the parts of
-    the development top of `runs/top_route_5.rst` (tree to GDS 124
-    minutes at 8 threads, its checks after the GDS 89 minutes for the idle
-    power strand) and run 9's partition (60 minutes) and top synthesis to
-    placement (about 7 minutes), a run needs about 4 h 40 min, more if the
-    ECO's diode rounds, which no longer stop early, run all five.
-  * The development top of `runs/top_route_5.rst` failed `signoff`'s
-    `antenna` check: `net2731` into `u_eq1/tap_data[28]`, ratio 571.05
-    against 200 on Metal2. `signoff` reads the flow's final database,
-    whose partition master carries the flow's charged gate areas, so it
-    judges the flow's own view; the stricter deck on the same top's GDS
-    found no marker. The input is stated as a bare gate with an inside
-    ratio of 187.28, which leaves the top about 4.8 um of Metal2, and the
-    router runs 13.5 um of Metal2 from the pin; five partition inputs have
-    an inside ratio over 170. The stop that 8626034 gave the diode rounds
-    left the net after the last ECO round, where run 9's five rounds had
-    cleared their net; the ECO rounds' diode rounds now run all five
-    rounds while a net is over (c81f391), but on a copy of that top's
-    route nine such rounds did not clear the net. A diode at the pin, a
-    Metal2 keepout on the pin's track and a separate antenna stage were
-    tried and dropped (the record says why). The lasting fix is in the
-    partition: a lower inside ratio, or a diode that its wire joins on
-    the pin's layer, at those inputs. Until then a release run of this
-    flow is expected to fail the top's antenna check.
-  * Idle power on that top: 14.93% of the workload's standard-cell power
-    against 15% (release 1.0: 14.44%), a margin of 0.07 points.
-  * The top of run 9: setup +0.116 ns, hold +0.049 ns, flat timing least
-    setup +0.093 ns and least hold +0.017 ns (at the top's input
-    `rx1_i[0]`), and `signoff` passed 29 checks, DRC and LVS among them,
-    with `record` open (`excepted_endpoints` 6,470 against release 1.0's
-    6,466). The top's figures in `runs/signoff.csv` are still release
-    1.0's.
+* Release 1.1 is not marked. Candidate run 10 (`runs/release_10.rst`,
+  90ab5db) passed every step but one. These items are open; those that
+  fail a check are listed in `signoff/pending`:
+  * Idle power: 15.03% of the workload's standard-cell power against 15%
+    (20.23 of 134.62 mW at slow; release 1.0: 14.44%, the development top
+    of `runs/top_route_5.rst`: 14.93%). About 10 mW of the 20.2 mW idle
+    is in the four partitions' clock trees ahead of their registers'
+    gating: in `u_eq0`, 75 upper cells of the `clk_regs` tree (1.88 mW)
+    and 29 delay buffers on `clk` (0.55 mW) switch through the idle
+    window. The fix is not yet made; a release run has to repeat every
+    step after it.
+  * The top's figures in `runs/signoff.csv` are still release 1.0's. On
+    run 10's build `--record` renewed them (`excepted_endpoints` 6,460
+    against 6,466) and `--release` then passed, but the run failed a step.
   * Partition clock offsets, from the top's mean at slow, against 0.13 to
-    0.21 ns early with a spread of at most 0.143 ns: on run 9's top
-    -0.028, -0.102, -0.006 and -0.190 ns (spread 0.184); on the
-    development top of a543cb7 -0.123, -0.077, -0.066 and -0.161 ns
-    (spread 0.095), where `u_eq1` and `u_eq3` stood at their largest trim
-    sizes. Flat timing passed on both.
-  * The top's port registers stood 0.452 ns from the mean at slow on the
-    development top's final stage, inside the flow's 0.5 ns guard (run 9:
-    0.379).
-  * The partition's port registers. The trace (`runs/port_clock_trace.rst`)
-    found the free tree's trunk crossing the SRAM column upright, 0.82 ns
-    late at global route on a fresh build of fd095ba. The tree stage now
-    places its buffers off those crossings (c7aebce), moves registers to a
-    nearer leaf buffer of their tree (d824b13) and moves a leaf buffer to
-    registers that lie far from it (5fe8982). In candidate run 8, built by
-    `make signoff` from a clean checkout, the guard read 0.207, 0.209, 0.200
-    and 0.274 ns at slow at the tree, after its repairs, at global route
-    and at final (0.128 ns at fast at final), inside the 0.3 ns target at
-    every guarded stage; the release run has yet to repeat it.
-  * The partition's FIR stage: +0.081 ns at slow on run 5's final
-    partition (`runs/release_5.rst`). In candidate run 8 every FIR stage
-    group carries +0.109 ns or more (`real_low_s4` +0.120, `imag_low_s4`
-    +0.111, `imag_high_s4` +0.109, by `scripts/stage_slack.tcl`), and the
-    partition's worst path is +0.077 ns; the release run has yet to
-    repeat it.
-  * The ECO's rounds miss their own estimates: by 0.138 and 0.073 ns in
-    run 5, and by 0.032, 0.346, 0.161 and 0.012 ns in run 6, whose second
-    round routed the whole block again for a clock net over the antenna
-    rule (44 minutes), and by 0.013, 0.092 and 0.004 ns on the
-    partition of candidate run 8 (as on the development build of 5fe8982).
-    Run 6's last round left one SRAM address pin at 0.61 ns of slew
-    against 0.60 ns. On run 9's top the gaps were -0.031, -0.012 and
-    +0.001 ns, and on the development top of `runs/top_route_5.rst` -0.142
-    ns in the first round (from `stores_ready_reg` into an estimate
-    store's address register; not traced) and -0.001 ns in the second.
+    0.21 ns early with a spread of at most 0.143 ns: on run 10's top
+    -0.052, -0.057, -0.163 and -0.071 ns (spread 0.111); only `u_eq2` is
+    within the range. Flat timing passed (least setup +0.134 ns, least
+    hold +0.033 ns).
+  * The top's port registers stood 0.457 ns from the mean at slow at run
+    10's global route, inside the flow's 0.5 ns guard (0.410 ns at final).
+  * The partition's port registers: within 0.266 ns of the mean at slow
+    and 0.158 ns at fast at every guarded stage of run 10, inside the
+    0.3 ns target.
+  * The partition's FIR stage: +0.136 ns at slow on run 10's final
+    partition (`real_low_s4`; `imag_low_s4` +0.239), by
+    `scripts/stage_slack.tcl`, over the +0.10 ns once aimed at. The
+    partition's worst path at the flow's final stage is +0.012 ns, outside
+    the FIR stage; `signoff` read +0.104 ns.
+  * The ECO's rounds against their own estimates: on run 10 +0.008 and
+    -0.013 ns (partition) and +0.007 and +0.010 ns (top); earlier 0.138 and
+    0.073 ns in run 5, up to 0.346 ns in run 6, and -0.142 ns in the first
+    round of the development top of `runs/top_route_5.rst` (not traced).
+  * Two partition inputs, `cfg_dwell[3]` and `tap_data[30]`, stand as bare
+    gates in run 10's abstract (inside ratios 62.41 and 53.02), since
+    their diodes join on Metal3.
 * Mutant survivors that the bars allow are listed in `runs/bench_2.rst`
   and `runs/bench_3.rst`: six in the partition. The top's draw has one
   more, `u_arbiter.held[0]` stuck at 0. `make held_proof` proves by
