@@ -224,8 +224,9 @@ These items stand in ``signoff/pending`` and the README, from candidate
 run 10 (``runs/release_10.rst``) and the runs before it.
 
 * Idle power on run 10's top: 15.03% against 15% (release 1.0: 14.44%).
-  About half of the idle power is in the partitions' clock trees ahead
-  of their registers' gating; the fix is not yet made.
+  About half of the idle power is in the partitions' free clock trees (75
+  ``sg13g2_buf_16`` and 29 delay buffers in each, for 131 registers); the
+  fix is not yet made.
 * ``runs/signoff.csv`` holds release 1.0's top figures: no release run of
   the current state has passed every step.
 * The partitions' clock offsets on run 10's top: -0.052, -0.057, -0.163

@@ -239,14 +239,28 @@ Inside ``u_eq0`` (the same script with ``POWER_BY_INSTANCE_PARTITION``),
 idle power is 3.223 mW: 2.520 mW in the clock tree's 673 buffers and
 inverters (531 of them ``sg13g2_buf_16``), 0.637 mW in the 1,715
 registers and 0.066 mW in the rest. Only 108 clock cells switch in the
-idle window, and they give 2.515 mW: the 75 upper cells of the
-``clk_regs`` tree (its root and levels 1 to 5, 1.877 mW), 29 delay
-buffers on ``clk`` (``delaybuf_*_clk``, 0.548 mW) and 4 others. The tree's
-level 6 and its 250 leaf buffers, and the correlator's trees, are quiet.
-For four partitions that is about 10 mW of the 20.2 mW idle, on the
-branches that run ahead of the registers' gating. Where that gating sits
-in the tree, and why the delay buffers are on ``clk``, was not traced in
-this session.
+idle window, and they give 2.515 mW:
+
+* the 75 cells of the free tree ``clk_regs`` (its root and levels 1 to 5,
+  all ``sg13g2_buf_16``), 1.877 mW, which clocks only the 131 registers on
+  the ungated ``clk`` (the port input registers among them; counted in the
+  run's ``final.v``);
+* 29 delay buffers on ``clk`` (``delaybuf_*_clk``), 0.548 mW;
+* 4 other cells on ``clk``, 0.090 mW.
+
+The tree behind the root clock gate (``correlator[0].u_correlator.clk_regs``,
+393 cells for 1,555 registers) and the oscillator gate's tree are quiet:
+the root gate's enable (``net4811`` at ``u_root_gate.u_cell/GATE``) stands
+at 0 through the whole idle window in each partition (T1 0, TC 0 in the
+run's ``idle.saif``). So in idle about 10 mW of the 20.2 mW, across the
+four partitions, is spent in a free tree of 75 ``sg13g2_buf_16`` and a
+delay chain that serve 131 registers. ``flow/scripts/cts.tcl`` gives
+``clock_tree_synthesis`` no buffer list, and the builder put
+``sg13g2_buf_16`` in 531 of the partition's 673 clock cells; why it chose
+that size was not traced. A smaller or lighter free tree
+(fewer levels, smaller buffers, or the balance by delay cells at its root
+only) is the likely fix, and it has to keep the port registers within
+the guard, since most of the 131 are port registers.
 
 Record and release bars
 -----------------------
@@ -298,8 +312,8 @@ What stays open
 
 * **Idle power**: 15.03% against 15%. The fix has to take idle power
   down, by 0.5 mW or more for a margin worth the name, most likely in the
-  partitions' clock trees ahead of their registers' gating (above), and a
-  release run has to repeat every step after it.
+  partitions' free clock trees (above), and a release run has to repeat
+  every step after it.
 * The partitions' clock offsets miss 0.13 to 0.21 ns early at slow for
   ``u_eq0``, ``u_eq1`` and ``u_eq3`` (-0.052, -0.057, -0.071 ns), spread
   0.111 ns; flat timing passed.

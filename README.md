@@ -126,11 +126,12 @@ signed off, and these items are open or listed:
   * Idle power: 15.03% of the workload's standard-cell power against 15%
     (20.23 of 134.62 mW at slow; release 1.0: 14.44%, the development top
     of `runs/top_route_5.rst`: 14.93%). About 10 mW of the 20.2 mW idle
-    is in the four partitions' clock trees ahead of their registers'
-    gating: in `u_eq0`, 75 upper cells of the `clk_regs` tree (1.88 mW)
-    and 29 delay buffers on `clk` (0.55 mW) switch through the idle
-    window. The fix is not yet made; a release run has to repeat every
-    step after it.
+    is in the four partitions' free clock trees: in each, 75
+    `sg13g2_buf_16` of the `clk_regs` tree (1.88 mW) and 29 delay
+    buffers on `clk` (0.55 mW) switch through the idle window for the 131
+    registers on the ungated clock, while the root gate's tree is quiet.
+    The fix is not yet made; a release run has to repeat every step after
+    it.
   * The top's figures in `runs/signoff.csv` are still release 1.0's. On
     run 10's build `--record` renewed them (`excepted_endpoints` 6,460
     against 6,466) and `--release` then passed, but the run failed a step.
