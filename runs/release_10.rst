@@ -262,6 +262,33 @@ that size was not traced. A smaller or lighter free tree
 only) is the likely fix, and it has to keep the port registers within
 the guard, since most of the 131 are port registers.
 
+**Trial: a tree of sg13g2_buf_8.** On a copy of this run's placed
+partition (``detail_place.odb``), the tree stage ran again by hand,
+``make LEVEL=kgde_eq script SCRIPT=flow/scripts/cts.tcl THREADS=4``, once
+with ``CTS_ARGUMENTS="-buf_list sg13g2_buf_8"`` and once with
+``-buf_list {sg13g2_buf_4 sg13g2_buf_8}``; the builder took
+``sg13g2_buf_8`` as root, sink and characterization buffer in both, and
+both trees came out alike. ``scripts/tree_power.tcl`` on each tree
+stage's database, at full clock activity on placement parasitics at slow
+(mW; "free" holds the free tree, the root's buffers and the builder's
+dummy loads):
+
+======================  ====================  ====================
+Group                   This run's tree       Tree of sg13g2_buf_8
+======================  ====================  ====================
+free                    2.406 (229 cells)     1.573 (229 cells)
+delay chain on ``clk``  0.800 (42 cells)      0.394 (41 cells)
+gated trees             9.402 (401 cells)     5.788 (401 cells)
+======================  ====================  ====================
+
+At the tree stage the port registers stood within 0.217 ns of the mean
+at slow and 0.101 ns at fast (this run: 0.261 and 0.157 ns), with a mean
+clock arrival of 2.521 ns at slow (2.613). The trial ran no repair,
+routing or power simulation after the tree. The partition's
+configuration now sets this tree (``flow/config/kgde_eq.mk``), and
+``runs/eq_route_6.rst`` carries it through the flow on a development
+partition.
+
 Record and release bars
 -----------------------
 
