@@ -79,8 +79,8 @@ sign the design off. The project writes no copy of its checks.
 
 The test command is `make ci`. `.ci/run` installs what the project's own
 scripts need and calls it on a clean checkout. A run from a clean clone of
-commit c81f391 with an empty home folder passed every step in 18 minutes
-31 seconds on 15 cores, beside other runs.
+commit 1fcffa8 with an empty home folder passed every step in 15 minutes
+9 seconds on 15 cores, beside other runs.
 
 | Command | What it does |
 |---|---|
@@ -130,8 +130,13 @@ signed off, and these items are open or listed:
     `sg13g2_buf_16` of the `clk_regs` tree (1.88 mW) and 29 delay
     buffers on `clk` (0.55 mW) switch through the idle window for the 131
     registers on the ungated clock, while the root gate's tree is quiet.
-    The fix is not yet made; a release run has to repeat every step after
-    it.
+    9918084 builds the partition's tree of `sg13g2_buf_8` in place of
+    the builder's `sg13g2_buf_16`; on run 10's placed partition that took
+    the free tree's and delay chain's power at full clock activity from
+    3.21 to 1.97 mW (`runs/release_10.rst`). A development partition
+    carries it through the flow (`runs/eq_route_6.rst`); no top and no
+    idle power run has it yet, and a release run has to repeat every
+    step after it.
   * The top's figures in `runs/signoff.csv` are still release 1.0's. On
     run 10's build `--record` renewed them (`excepted_endpoints` 6,460
     against 6,466) and `--release` then passed, but the run failed a step.
