@@ -352,3 +352,12 @@ named in the first column.
      - 0
      - clean at both levels (sign-off antenna, stricter deck)
      - 338,039 and 384,751
+   * - ``eq_route_6.rst``
+     - partition
+     - development partition of 9918084 (tree of ``sg13g2_buf_8``) by ``make`` at 8 threads: four ECO rounds; sign-off FAIL on two slew pins (0.778 against 0.75 ns) and moved figures (power 52.7 mW against 59.1); port register 0.493 ns off the mean at final; setting taken back
+     - +0.106
+     - 0.000
+     - +0.050 (fast)
+     - 0
+     - clean (sign-off antenna)
+     - 326,559
