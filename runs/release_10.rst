@@ -284,10 +284,11 @@ gated trees             9.402 (401 cells)     5.788 (401 cells)
 At the tree stage the port registers stood within 0.217 ns of the mean
 at slow and 0.101 ns at fast (this run: 0.261 and 0.157 ns), with a mean
 clock arrival of 2.521 ns at slow (2.613). The trial ran no repair,
-routing or power simulation after the tree. The partition's
-configuration now sets this tree (``flow/config/kgde_eq.mk``), and
-``runs/eq_route_6.rst`` carries it through the flow on a development
-partition.
+routing or power simulation after the tree. 9918084 set this tree in
+the partition's configuration, and ``runs/eq_route_6.rst`` carried it
+through the flow on a development partition; since that partition failed
+``signoff``'s electrical check and stood near the port-register guard,
+the setting was taken back out of main.
 
 Record and release bars
 -----------------------

@@ -73,18 +73,10 @@ export SUPPLY_PIN_LAYER := TopMetal1
 export SCAN_DOMAINS := clk:0-5
 export CASE_PORTS := scan_en scan_mode
 
-# Clock tree of sg13g2_buf_8. Given no buffer list, the builder put
-# sg13g2_buf_16 in 531 of the partition's 673 clock cells, and the free
-# tree and delay chain of the 131 ungated registers, 75 and 29 of them,
-# switch through the idle window: about 2.5 mW a partition, half the top's
-# idle power (runs/release_10.rst). On that run's placed partition a tree
-# of sg13g2_buf_8 took the free tree's and delay chain's power from 3.21
-# to 1.97 mW at full clock activity, and the gated tree's from 9.40 to
-# 5.79 mW, with the port registers 0.217 ns off the mean at slow against
-# 0.261 (runs/release_10.rst, Idle power). The -balance_levels that stood
-# here before is obsolete in this tree builder (CTS-0132) and changed
-# nothing (runs/port_clock_trace.rst).
-export CTS_ARGUMENTS := -buf_list sg13g2_buf_8
+# Clock tree: no extra arguments. The -balance_levels that stood here is
+# obsolete in this tree builder (CTS-0132) and changed nothing
+# (runs/port_clock_trace.rst).
+export CTS_ARGUMENTS :=
 # Tree buffers in the band of rows that keeps their wires off upright runs
 # over the SRAM column, a move costing 0.1 um of wire per um
 # (flow/scripts/clock_detour.tcl, runs/port_clock_trace.rst)

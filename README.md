@@ -130,13 +130,15 @@ signed off, and these items are open or listed:
     `sg13g2_buf_16` of the `clk_regs` tree (1.88 mW) and 29 delay
     buffers on `clk` (0.55 mW) switch through the idle window for the 131
     registers on the ungated clock, while the root gate's tree is quiet.
-    9918084 builds the partition's tree of `sg13g2_buf_8` in place of
-    the builder's `sg13g2_buf_16`; on run 10's placed partition that took
-    the free tree's and delay chain's power at full clock activity from
-    3.21 to 1.97 mW (`runs/release_10.rst`). A development partition
-    carries it through the flow (`runs/eq_route_6.rst`); no top and no
-    idle power run has it yet, and a release run has to repeat every
-    step after it.
+    9918084 built the partition's tree of `sg13g2_buf_8` in place of the
+    builder's `sg13g2_buf_16`, which took the free tree's and delay
+    chain's power at full clock activity from 3.21 to 1.97 mW. Its
+    development partition (`runs/eq_route_6.rst`) ended at setup
+    +0.106 ns, but failed `signoff`'s electrical check on two pins at
+    0.778 ns of slew against 0.75, and its port register
+    `in_tap_data[14]_reg` stood 0.493 ns off the mean at final against the
+    0.3 ns target; the setting was taken back out of main until both are
+    mended. No top and no idle power run has it.
   * The top's figures in `runs/signoff.csv` are still release 1.0's. On
     run 10's build `--record` renewed them (`excepted_endpoints` 6,460
     against 6,466) and `--release` then passed, but the run failed a step.
