@@ -111,9 +111,13 @@ Every frame leaves on ``ring_out`` and ``ring_frame_out`` exactly 16
 taken frame therefore leaves with ``hop`` = 7. A taken write loads its data
 into the shadow register at ``addr`` after the frame's last bit and then
 loads every shadow register into its ``clk``-domain register together. A
-taken read replaces ``data`` with the register's ``clk``-domain value. If the
-``clk`` domain is in reset or does not answer in time, a read returns 0. A
-frame with ``hop`` other than 0 passes unchanged apart from ``hop``.
+read in any later frame returns the written value. A taken read replaces
+``data`` with the register's ``clk``-domain value. If the ``clk`` domain is in
+reset or does not answer in time, a read returns 0. During initialization a
+register read is answered. An estimate read is answered only once the
+estimate stores are filled, so it returns 0, or the nominal word
+``0x0000_4000`` if the fill ends before the reply is due. A frame with
+``hop`` other than 0 passes unchanged apart from ``hop``.
 
 Register map
 ~~~~~~~~~~~~
@@ -125,8 +129,9 @@ Address                         Access  Fields
                                         25:16 ``loop_delay``; reset 0x0010_0240
 ``0x004`` (``SWEEP_CFG``)       RW      0 ``run``, 15:8 ``timeout`` (frames), 19:16 ``tries``;
                                         reset 0x0004_4000
-``0x008`` + p (``PORT_STS``)    R       0 ready, 1 active, 2 dropped from the current sweep,
-                                        31:16 frame errors since reset (wraps)
+``0x008`` + p (``PORT_STS``)    R       0 ready, 1 active, 2 dropped from the current or last
+                                        sweep (cleared when a sweep starts), 31:16 frame errors
+                                        since reset (wraps)
 ``0x00C`` (``SWEEP_STS``)       R       0 running, 15:8 dwell, 31:16 sweeps completed (wraps)
 ``0x100`` + 256 p + k           R       port p estimate word k: 15:0 I, 31:16 Q
 ==============================  ======  ==========================================================
@@ -134,7 +139,8 @@ Address                         Access  Fields
 Unused bits read 0. A write to a read-only or unmapped address changes
 nothing, and a read of an unmapped address returns 0. ``PORT_CFG`` drives the
 partition's ``cfg_*`` ports. A ``timeout`` of 0 is taken as 1 and a
-``tries`` of 0 as 1. A ``loop_delay`` below 16 is taken as 16.
+``tries`` of 0 as 1. A ``loop_delay`` below 16 is taken as 16. A read of such
+a field returns the value written.
 
 Where requests meet
 -------------------

@@ -137,11 +137,13 @@ Bin sequencer
 
 A valid sample (``rx_valid`` = 1) gets the bin number of a counter that
 counts valid samples modulo 128 and is cleared by the frame marker. A valid
-sample with ``rx_frame`` = 1 is bin 0. A frame error is raised when a marker
-arrives while the count is not 0 (early marker, the count restarts at 0), or
-when the count reaches 0 without a marker (missing or late marker, the sample
-is taken as bin 0). Each frame error gives a one-cycle pulse on
-``sts_frame_error``.
+sample with ``rx_frame`` = 1 is bin 0. ``rx_frame`` is ignored while
+``rx_valid`` is low. It then raises no frame error, and neither the
+correlators nor the tap banks take it as a marker. A frame error is raised
+when a marker arrives while the count is not 0 (early marker, the count
+restarts at 0), or when the count reaches 0 without a marker (missing or late
+marker, the sample is taken as bin 0). Each frame error gives a one-cycle
+pulse on ``sts_frame_error``.
 
 History store
 ~~~~~~~~~~~~~
@@ -175,7 +177,8 @@ shadow bank. With d = fit - old and L = ``cfg_leak``:
 
 A tap therefore never passes the fit and reaches it exactly after enough
 writes. A bin that has been written since the last frame marker swaps banks
-at the next valid sample with ``rx_frame`` = 1, never in between. A write whose
+at the next valid sample with ``rx_frame`` = 1, never in between. When bin 0
+swaps, that sample itself is read from the new bank. A write whose
 ``tap_wr`` is at the partition pin in cycle c is made in cycle c + 4 and
 counts for frame markers at the partition's ``rx`` pins from cycle c + 5 on.
 A marker before that swaps first, and the write then steps from the newly
@@ -317,23 +320,31 @@ channelizer's rejection at 1.75 to 2.25 bin spacings (the model's
 channelizer with a 256-sample Hann window leaves up to 7% there). At 1 and 2
 every pair cancels.
 
-A dwell lasts the loop delay, up to one frame to the next marker, two
-settling frames and 2^D frames. ``SWEEP_CFG.timeout`` must exceed this, so
-with the largest timeout of 255 frames ``cfg_dwell`` must be 7 or less, and
-with the reset timeout of 64 frames, 5 or less.
+With continuous traffic, the last sample that a correlator accumulates is at
+the top's ``rx`` pins at most A + 2^D x 128 + 384 cycles after ``pref_start``.
+This is two cycles to c0, the loop delay, up to 127 cycles to the next marker,
+two settling frames, 2^D - 1 accumulating frames and up to 127 cycles to the
+bin in the last one. The estimate reaches the sequencer 12 cycles after that
+sample, and it is still taken in the cycle in which the timeout expires.
+``SWEEP_CFG.timeout`` x 128 must therefore be at least A + 2^D x 128 + 396
+cycles, so with the largest timeout of 255 frames ``cfg_dwell`` must be 7 or
+less, and with the reset timeout of 64 frames, 5 or less.
 
 Sweep sequencer
 ~~~~~~~~~~~~~~~
 
 The sequencer runs while ``SWEEP_CFG.run`` is 1. A sweep starts with every
-port whose ``PORT_CFG.enable`` is 1 and whose partition is ready. For each
-dwell it:
+port whose ``PORT_CFG.enable`` is 1 and whose partition is ready. Clearing
+``run`` ends the sweep at once. The running dwell is aborted, its later
+estimates are not written, and the sweep is not counted. Setting ``run``
+again starts a new sweep at dwell 0. For each dwell the sequencer:
 
 1. loads the dwell's points into the spine oscillators and, with
    ``pref_load``, into correlators 0 to C - 1 of every partition;
 2. waits until no taking-part port's fit queue is full;
 3. raises ``pref_start`` to each port taking part, restarts the oscillators
-   at phase zero, and sends the pilot with ``pilot_on`` high for those ports;
+   at phase zero, and sends the pilot with ``pilot_on`` high for every one of
+   those ports until the dwell ends;
 4. waits for one estimate from each correlator of each such port, or for the
    timeout (``SWEEP_CFG.timeout`` x 128 cycles from ``pref_start``).
 
@@ -346,7 +357,8 @@ port never stops the others. After a ``pref_abort`` the sequencer ignores
 that port's estimates for 16 cycles and loads the next points only after
 them, so an estimate that crossed the abort is never stored as the next
 dwell's. The pilot outputs are zero and ``pilot_on`` low between dwells and
-while no sweep runs.
+while no sweep runs. A sweep with no port left runs through its remaining
+dwells without pilot and counts as completed.
 
 Pilot generator
 ~~~~~~~~~~~~~~~
@@ -370,10 +382,12 @@ Fit engine
 ~~~~~~~~~~
 
 Bin b of port p is queued once its own points and point (b + 1, 0) have been
-written in the current sweep (bin 127 needs only its own points). Each port
+written in the current sweep (bin 127 needs only its own points). A bin is
+queued at most once a sweep. Each port
 has a queue of 4 bins. A fit starts at most every 64 cycles, and a
 round-robin arbiter, whose pointer moves to the port after the granted one,
-picks the port. A port with a queued bin is therefore served within four
+picks the port. After reset the pointer is at port 0. A port with a queued
+bin is therefore served within four
 fits. The fit reads P0 = (b, 0), P1 = (b, 1), L = (b - 1, 1) and U = (b + 1, 0)
 from the port's store, with P0 standing in for L at bin 0 and P1 for U at bin
 127. It then computes, in integers:
