@@ -159,6 +159,7 @@ ci:
 	$(MAKE) --no-print-directory LEVEL=kgde_eq check CHECK_STAGE=detail_place
 	$(MAKE) --no-print-directory LEVEL=kgde_eq selftest CHECK_STAGE=detail_place
 	$(MAKE) --no-print-directory held_proof
+	$(MAKE) --no-print-directory LEVEL=kgde_top reset_skew
 
 # Stages after placement
 include flow/backend.mk

@@ -78,6 +78,19 @@ A reset of the ring domain alone:
   only ``hop`` decremented, and are not acted on. A later write therefore
   loads the running values of every register it does not change.
 
+If ``rst_n`` is low when a ring reset ends, no copy is made, because the
+``clk``-side registers hold their reset values. The shadow registers keep the
+reset values of the register map (``PORT_CFG`` 0x0010_0240, ``SWEEP_CFG``
+0x0004_4000), and the node acts on frames within the same 16 ``ring_clk``
+cycles. A write taken then changes its shadow register and is loaded by the
+reload when ``rst_n`` ends, and a read returns 0. A copy that ``rst_n`` cuts
+before its acknowledge is seen is dropped in the same way, and the shadow
+registers keep their reset values.
+
+Each side of the ring node registers a load, a read reply or a copy one cycle
+before it takes the data. A reset that clears the handshake flops at slightly
+different instants can therefore cancel a transfer but never start one.
+
 The node's delay line leaves reset with the synchronized ``ring_rst_n``,
 two ``ring_clk`` edges after the release. The ring must therefore stay idle
 until the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises; a

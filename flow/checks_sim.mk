@@ -1,7 +1,7 @@
 # Scan shift and four-state simulation
 # One level a run, like the flow: make scan_shift LEVEL=kgde_top
 
-.PHONY: scan_shift four_state selftest_sim
+.PHONY: scan_shift four_state selftest_sim reset_skew
 SIM_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 SIM_HOME := build/checks/sim
@@ -95,6 +95,25 @@ four_state: $(SIM_HOME)/models/sg13g2_stdcell.v
 	$(if $(FOUR_STATE_NETLIST),$(call four_state_view,gate))
 	@$(SIM_PYTHON) scripts/four_state/four_state_report.py --level $(DESIGN) \
 	    $(foreach v,$(FOUR_STATE_VIEWS),--run $(v) $(FOUR_STATE_DIR)/run_$(v).log) --out $(FOUR_STATE_DIR)/four_state.rpt
+
+# Reset skew at the ring handshakes: the whole top on the kit's clock-gate
+# and SRAM models, with one handshake flop clearing ahead of its reset net
+RESET_SKEW_DIR ?= build/checks/reset_skew
+RESET_SKEW_RTL ?= $(sort $(wildcard rtl/*.v))
+RESET_SKEW_MODELS := $(SIM_CELL_DIR)/sg13g2_stdcell.v $(SIM_CELL_DIR)/sg13g2_udp.v \
+    $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAM_DIR)/verilog/$(m).v) \
+    $(wildcard $(SRAM_DIR)/verilog/RM_IHPSG13_[12]P_core_behavioral_bm_bist*.v)
+
+reset_skew:
+	$(call sim_require,$(RESET_SKEW_RTL) $(RESET_SKEW_MODELS) scripts/reset_skew/reset_skew_tb.v)
+	@mkdir -p $(RESET_SKEW_DIR)
+	$(call sim_step,compile_skew,$(SIM_IVERILOG) -s reset_skew_tb -I $(RTL_INCLUDE) -o $(RESET_SKEW_DIR)/reset_skew.vvp \
+	    scripts/reset_skew/reset_skew_tb.v $(RESET_SKEW_RTL) $(RESET_SKEW_MODELS),$(RESET_SKEW_DIR)/compile.log)
+	@echo "[$(LEVEL)] reset_skew run, log in $(RESET_SKEW_DIR)/run.log"
+	@{ timeout $(SIM_TIMEOUT) $(SIM_VVP) $(RESET_SKEW_DIR)/reset_skew.vvp; echo "reset_skew exit $$?"; } 2>&1 \
+	    | tee $(RESET_SKEW_DIR)/run.log | grep --line-buffered "^trial\|^reset_skew\|MISS\|FATAL\|rror"
+	@grep -q "^reset_skew exit 0$$" $(RESET_SKEW_DIR)/run.log && grep -q "^reset_skew: [1-9][0-9]* trials, 0 misses$$" $(RESET_SKEW_DIR)/run.log \
+	    || { echo "[$(LEVEL)] reset_skew failed, see $(RESET_SKEW_DIR)/run.log"; exit 1; }
 
 # Selftest: each check must fail on a spoiled input, and for the right reason
 SIM_SELFTEST_DIR := $(SIM_LEVEL)/selftest

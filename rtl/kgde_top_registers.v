@@ -45,8 +45,8 @@ module kgde_top_registers (
     reg         read_waiting;
     reg         read_issued;
     reg         config_loaded;
+    reg         loading;
     wire        gated_clk;
-    wire        loading = (load_sync != load_ack);
 
     // Handshake synchronizers
     kgde_sync u_load_sync (
@@ -91,7 +91,7 @@ module kgde_top_registers (
         if (!rst_n) begin
             config_port  <= {4{PORT_RESET}};
             config_sweep <= SWEEP_RESET;
-        end else if (load_sync != load_ack) begin
+        end else if (loading) begin
             config_port  <= shadow_port;
             config_sweep <= shadow_sweep;
         end
@@ -161,10 +161,10 @@ module kgde_top_registers (
     assign store_address = read_address[7:0];
 
     // Hold the read reply
-    always @(posedge gated_clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
-            read_data <= 32'd0;
-        end else if (read_waiting) begin
+    // The reply has no reset. The ring side takes it only after the acknowledge,
+    // and an rst_n clear arriving while it is taken could cut the word.
+    always @(posedge gated_clk) begin
+        if (read_waiting) begin
             if (!estimate_address) begin
                 read_data <= register_word;
             end else if (store_return) begin
@@ -176,6 +176,7 @@ module kgde_top_registers (
     // Acknowledge handshakes and answer reads
     always @(posedge clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
+            loading        <= 1'b0;
             load_ack       <= 1'b0;
             read_ack       <= 1'b0;
             read_waiting   <= 1'b0;
@@ -184,9 +185,16 @@ module kgde_top_registers (
             reload_request <= 1'b0;
             link_up        <= 1'b0;
         end else begin
-            load_ack <= load_sync;
             copy_ack <= copy_sync;
             link_up  <= 1'b1;
+
+            // Register the load a cycle before it is made. A ring reset clears the
+            // handshake flops at slightly different instants, and can then only
+            // cancel a load, never start one.
+            loading <= (load_sync != load_ack) && !loading;
+            if (loading) begin
+                load_ack <= load_sync;
+            end
 
             // Toggle the reload request only in the first cycle after the link reset
             // ends, since two quick toggles could pass the ring side unseen.

@@ -3,6 +3,7 @@ module kgde_top_ring (
     input  wire        ring_clk,
     input  wire        ring_rst_n,
     input  wire        link_rst_n,
+    input  wire        sample_rst_n,
     input  wire        ring_in,
     input  wire        ring_frame_in,
     output wire        ring_out,
@@ -37,17 +38,20 @@ module kgde_top_ring (
     reg         out_read;
     reg  [31:0] reply;
     reg         reply_open;
+    reg         reply_taken;
     reg         write_pending;
     reg  [11:0] write_address;
     reg         load_pending;
     reg         copy_pending;
     reg         copy_issued;
+    reg         copy_done;
     reg         reload_seen;
 
     wire        load_ack_sync;
     wire        read_ack_sync;
     wire        copy_ack_sync;
     wire        reload_sync;
+    wire        sample_reset;
 
     // Handshake synchronizers
     kgde_sync u_load_ack_sync (
@@ -76,6 +80,14 @@ module kgde_top_ring (
         .rst_n (link_rst_n),
         .d     (reload_request),
         .q     (reload_sync)
+    );
+
+    // See the sample-domain reset on ring_clk
+    kgde_sync u_sample_reset_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (~sample_rst_n),
+        .q     (sample_reset)
     );
 
     wire load_busy  = (load_request != load_ack_sync);
@@ -153,12 +165,17 @@ module kgde_top_ring (
     end
 
     // Request reads, reply zero unless answered in time
+    // The answer is taken a cycle after the acknowledge is seen. An rst_n
+    // that clears the handshake flops at slightly different instants can
+    // then only cancel a take, never make one.
     always @(posedge ring_clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
             read_request <= 1'b0;
             read_address <= 12'd0;
             reply_open   <= 1'b0;
+            reply_taken  <= 1'b0;
         end else begin
+            reply_taken <= 1'b0;
             if (at_address && taken && !taken_write) begin
                 reply_open <= 1'b0;
                 if (!read_busy) begin
@@ -169,7 +186,8 @@ module kgde_top_ring (
             end else if (out_payload) begin
                 reply_open <= 1'b0;
             end else if (reply_open && !read_busy) begin
-                reply_open <= 1'b0;
+                reply_open  <= 1'b0;
+                reply_taken <= 1'b1;
             end
         end
     end
@@ -183,7 +201,7 @@ module kgde_top_ring (
             reply <= 32'd0;
         end else if (out_payload) begin
             reply <= {reply[30:0], 1'b0};
-        end else if (reply_open && !read_busy) begin
+        end else if (reply_taken) begin
             reply <= read_data;
         end
     end
@@ -220,15 +238,23 @@ module kgde_top_ring (
                     shadow_sweep <= {payload[19:16], payload[15:8], payload[0]};
                 end
             end
-            if (copy_issued && !copy_busy) begin
+            if (copy_done) begin
                 shadow_port  <= config_port;
                 shadow_sweep <= config_sweep;
+                copy_pending <= 1'b0;
+            end
+
+            // Drop the copy while rst_n holds the clk side, whose registers then
+            // hold the reset values that the shadows already have. A copy after
+            // the reload would overwrite writes taken in the meantime.
+            if (sample_reset) begin
                 copy_pending <= 1'b0;
             end
         end
     end
 
     // Run load, copy and reload handshakes
+    // The copy is taken a cycle after its acknowledge is seen, like a read.
     wire write_mapped = (write_address <= 12'd4);
 
     always @(posedge ring_clk or negedge link_rst_n) begin
@@ -237,6 +263,7 @@ module kgde_top_ring (
             load_pending <= 1'b0;
             copy_request <= 1'b0;
             copy_issued  <= 1'b0;
+            copy_done    <= 1'b0;
             reload_seen  <= 1'b0;
         end else begin
             if (reload_sync != reload_seen) begin
@@ -250,10 +277,11 @@ module kgde_top_ring (
                 load_request <= ~load_request;
                 load_pending <= 1'b0;
             end
-            if (copy_pending && !copy_issued && !copy_busy) begin
+            if (copy_pending && !copy_issued && !copy_done && !copy_busy) begin
                 copy_request <= ~copy_request;
                 copy_issued  <= 1'b1;
             end
+            copy_done <= copy_issued && !copy_busy;
             if (copy_issued && !copy_busy) begin
                 copy_issued <= 1'b0;
             end

@@ -872,6 +872,7 @@ task automatic case_ring();
 endtask
 
 `include "kgde_tb_edges.svh"
+`include "kgde_tb_held.svh"
 
 task automatic run_case(string name);
   case (name)
@@ -885,7 +886,8 @@ task automatic run_case(string name);
     "review": case_review();
     "ring": case_ring();
     "taps": case_taps();
-    "reset_min": case_reset_min();
+    "reset_min": begin case_reset_min(); case_ring_reset_held(); end
+    "ring_reset_held": case_ring_reset_held();
     "ring_edges": case_ring_edges();
     default: fail($sformatf("unknown test %s", name));
   endcase
