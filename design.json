@@ -9,7 +9,7 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "kgde_tb", "files": ["tb/kgde_tb.sv"], "inc": ["tb"], "data": ["tests/cases"],
             "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=idle", "+test=reset", "+test=reset_cdc", "+test=fairness", "+test=frames", "+test=faults", "+test=review", "+test=ring",
-                         "+test=taps", "+test=reset_min", "+test=ring_edges +max_fail=8"]},
+                         "+test=taps", "+test=reset_min", "+test=ring_edges +max_fail=8", "+test=disable"]},
   "spec": "doc/specification.rst",
   "model": "model/kgde_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "kgde_eq"],

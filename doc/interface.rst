@@ -87,8 +87,10 @@ pins in cycle c is at the partition's ``rx`` pins in cycle c + 1. The top
 raises a partition's ``pref_start`` at its pin in cycle c0 - 2, two cycles
 before the pilot pins carry sample 0 of the dwell (c0 is the cycle in which
 ``pilot_on`` rises). A partition with
-``cfg_enable`` = 0 ignores tap writes and pilot commands. Nothing is accepted
-while ``sts_ready`` is low.
+``cfg_enable`` = 0 ignores tap writes and pilot commands. Clearing
+``cfg_enable`` acts as a ``pref_abort``, so a disabled partition holds no
+armed dwell and no loaded point. Nothing is accepted while ``sts_ready`` is
+low.
 
 Register ring
 -------------

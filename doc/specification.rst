@@ -209,7 +209,8 @@ The partition holds ``CORRELATORS`` correlators. ``pref_load`` loads
 ``pref_freq`` into correlator ``pref_sel`` (a value of ``pref_sel`` at or
 above ``CORRELATORS`` is ignored) and derives its bin,
 ``(pref_freq + 16448) >> 8`` taken modulo 128. ``pref_start`` arms every
-loaded correlator, and ``pref_abort`` ends every armed dwell with no estimate.
+loaded correlator, and ``pref_abort`` ends every armed dwell with no estimate
+and unloads every correlator.
 
 Each armed correlator runs its own copy of the spine oscillator. Let the
 pilot pins hold sample 0 of the dwell in cycle c0 (the cycle in which the
@@ -347,6 +348,14 @@ that port's estimates for 16 cycles and loads the next points only after
 them, so an estimate that crossed the abort is never stored as the next
 dwell's. The pilot outputs are zero and ``pilot_on`` low between dwells and
 while no sweep runs.
+
+A port whose ``PORT_CFG.enable`` is cleared during a sweep stays in the
+sweep. Its partition ends an armed dwell with no estimate as the enable
+falls, and ignores ``pref_load`` and ``pref_start`` while it is disabled.
+A dwell of the port that is running then times out and drops the port. If
+none is running, the port's next dwell does the same unless the enable is
+set again before that dwell's ``pref_load``. Every estimate that is stored
+is thus the measurement of its own point.
 
 Pilot generator
 ~~~~~~~~~~~~~~~

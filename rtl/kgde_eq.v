@@ -98,14 +98,26 @@ module kgde_eq (
         in_frequency <= pref_freq;
     end
 
+    // Note the cycle in which the port is disabled
+    reg was_enabled;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            was_enabled <= 1'b0;
+        else
+            was_enabled <= in_enable;
+    end
+
     // Accept what was at the pins while sts_ready was high
+    // Disabling the port aborts as pref_abort does, so that no dwell or loaded point outlives it.
     wire ready;
     wire accepting;
     wire command = in_enable & accepting;
+    wire disabling = was_enabled & ~in_enable & accepting;
     wire tap_write = in_tap_write & command;
     wire load = in_load & command;
     wire start = in_start & command;
-    wire abort = in_abort & command;
+    wire abort = (in_abort & command) | disabling;
 
     // Open the root gate for any work in flight
     wire                   accept;

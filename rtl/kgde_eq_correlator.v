@@ -65,7 +65,7 @@ module kgde_eq_correlator (
     reg signed [33:0] accumulator_i;
     reg signed [33:0] accumulator_q;
 
-    // Arm on start, end on the last sample or an abort; an abort wins over a start
+    // Arm on start, end on the last sample or an abort; an abort wins over a start and unloads
     wire        loading = load & ~armed;
     wire        arming = start & ~abort & (loaded | loading);
     wire        counted = armed & marker & reached;
@@ -102,7 +102,7 @@ module kgde_eq_correlator (
                 loaded <= 1'b1;
             end
 
-            if (armed && (abort || last))
+            if (abort || last)
                 loaded <= 1'b0;
 
             if (arming) begin
