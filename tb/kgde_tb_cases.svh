@@ -873,6 +873,7 @@ endtask
 
 `include "kgde_tb_edges.svh"
 `include "kgde_tb_held.svh"
+`include "kgde_tb_disable.svh"
 
 task automatic run_case(string name);
   case (name)
@@ -889,6 +890,7 @@ task automatic run_case(string name);
     "reset_min": begin case_reset_min(); case_ring_reset_held(); end
     "ring_reset_held": case_ring_reset_held();
     "ring_edges": case_ring_edges();
+    "disable": case_disable();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask
