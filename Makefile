@@ -147,7 +147,8 @@ selftest: $(OUT)/$(CHECK_STAGE).odb
 	echo "selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Continuous integration: sources, bench and mutants, the partition through
-# placement, the early sign-off of both levels and the own checks
+# placement, the early sign-off of both levels, the own checks and the bench
+# at CORRELATORS = 3
 SIGNOFF_CI := build/signoff_ci
 ci:
 	signoff run signoff/kgde_eq.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/kgde_eq
@@ -159,6 +160,7 @@ ci:
 	$(MAKE) --no-print-directory LEVEL=kgde_eq check CHECK_STAGE=detail_place
 	$(MAKE) --no-print-directory LEVEL=kgde_eq selftest CHECK_STAGE=detail_place
 	$(MAKE) --no-print-directory held_proof
+	$(MAKE) --no-print-directory bench_correlators3
 
 # Stages after placement
 include flow/backend.mk

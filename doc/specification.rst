@@ -402,6 +402,10 @@ every estimate nominal the fit is h0 = 256 (1.0) and h1 = h2 = 0. The result
 is sent to the port's partition as a tap write with ``tap_bin`` = b, with
 ``tap_wr`` at the partition pin 62 cycles after the cycle in which
 ``fit_start`` is at the top's pin. A new fit can be granted every 64 cycles.
+The four reads yield to estimate writes of the same store, and each write
+holds a read back by one cycle. The engine allows for up to three such
+cycles, as many as the port's correlators can write during the reads, so
+both figures hold at every setting of ``CORRELATORS``.
 
 Between fits the taps of a bin are a sum of three terms that each meet one
 condition exactly, so the remaining error is that of the interpolation

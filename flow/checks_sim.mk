@@ -178,3 +178,53 @@ selftest_sim: $(SIM_HOME)/models/sg13g2_stdcell.v
 
 # Leave the including makefile's default goal as it was
 .DEFAULT_GOAL := $(SIM_DEFAULT_GOAL)
+
+# Testbench at CORRELATORS = 3
+# The bench is built against a copy of the RTL whose sizing define is set to 3, and runs
+# the cases that depend on several correlators a dwell.
+BENCH3_OUT := build/bench_correlators3
+BENCH3_RUNS := fit_slot workload fairness frames faults review
+BENCH3_JOBS := 3
+BENCH3_TIMEOUT := 300
+BENCH3_SRAM := $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+    RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(SRAM_DIR)/verilog/$(m).v)
+
+.PHONY: bench_correlators3
+
+bench_correlators3:
+	@command -v verilator > /dev/null || { echo "[bench3] verilator not found"; exit 1; }
+	$(call sim_require,$(BENCH3_SRAM) formal/sg13g2_slgcp_1.v tb/kgde_tb.sv)
+	@rm -rf $(BENCH3_OUT) && mkdir -p $(BENCH3_OUT)/logs
+
+# Copy the RTL and set three correlators
+	@cp -r rtl $(BENCH3_OUT)/rtl
+	@sed -i 's/define KGDE_CORRELATORS [0-9]*/define KGDE_CORRELATORS 3/' $(BENCH3_OUT)/rtl/kgde_params.vh
+	@grep -q 'define KGDE_CORRELATORS 3$$' $(BENCH3_OUT)/rtl/kgde_params.vh && \
+	    test $$(diff rtl/kgde_params.vh $(BENCH3_OUT)/rtl/kgde_params.vh | grep -c '^>') -eq 1 || \
+	    { echo "[bench3] the copy's kgde_params.vh does not set CORRELATORS = 3 in one line"; exit 1; }
+
+# Build the testbench
+	@echo "[bench3] building the testbench at CORRELATORS = 3"
+	@start=$$(date +%s); \
+	verilator --binary --timing -j $(BENCH3_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	    --top-module kgde_tb -I$(BENCH3_OUT)/rtl -Itb -Mdir $(BENCH3_OUT)/obj -o bench \
+	    $(BENCH3_SRAM) formal/sg13g2_slgcp_1.v $(addprefix $(BENCH3_OUT)/,$(sort $(wildcard rtl/*.v))) tb/kgde_tb.sv \
+	    > $(BENCH3_OUT)/logs/build.log 2>&1 && test -x $(BENCH3_OUT)/obj/bench || \
+	    { tail -30 $(BENCH3_OUT)/logs/build.log; echo "[bench3] build failed, see $(BENCH3_OUT)/logs/build.log"; exit 1; }; \
+	echo "[bench3] built in $$(( $$(date +%s) - start )) s"
+
+# Run the cases, a verdict each
+	@echo "[bench3] running $(BENCH3_RUNS), $(BENCH3_JOBS) at a time"
+	@echo $(BENCH3_RUNS) | tr ' ' '\n' | xargs -P $(BENCH3_JOBS) -I{} sh -c '\
+	    log=$(BENCH3_OUT)/logs/{}.log; start=$$(date +%s); \
+	    timeout $(BENCH3_TIMEOUT) $(BENCH3_OUT)/obj/bench +test={} +period_ns=7.27 > $$log 2>&1; rc=$$?; \
+	    if [ $$rc -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "pass {} in $$(( $$(date +%s) - start )) s $$(grep -h "FIGURE fit_cycles_per_bin" $$log)"; echo pass > $(BENCH3_OUT)/{}.verdict; \
+	    else \
+	        echo "FAIL {} (exit $$rc): $$(grep -m1 "BENCH FAIL" $$log | cut -c1-160)"; echo fail > $(BENCH3_OUT)/{}.verdict; \
+	    fi'
+	@passed=0; for run in $(BENCH3_RUNS); do \
+	    grep -qx pass $(BENCH3_OUT)/$$run.verdict 2> /dev/null && passed=$$((passed + 1)); \
+	done; \
+	echo "bench_correlators3: $$passed of $(words $(BENCH3_RUNS)) runs passed"; test $$passed -eq $(words $(BENCH3_RUNS))

@@ -63,9 +63,13 @@ module kgde_top_fit (
     wire        gated_clk;
     wire [16:0] quotient [0:2];
 
+    // Issue the first read in the cycle of the start
+    wire        start_read = start & idle;
+    wire [6:0]  read_bin   = start_read ? start_bin : bin;
+
     assign idle      = (phase == IDLE) || (phase == DONE);
-    assign read      = (phase == READ) && (issued != 3'd4);
-    assign read_port = port;
+    assign read      = start_read || ((phase == READ) && (issued != 3'd4));
+    assign read_port = start_read ? start_port : port;
 
     kgde_clock_gate u_gate (
         .clk         (clk),
@@ -74,13 +78,13 @@ module kgde_top_fit (
         .gated_clk   (gated_clk)
     );
 
-    // Read order P0, P1, L, U
+    // Read order L, P0, P1, U
     always @(*) begin
         case (issued[1:0])
-        2'd0: read_address = {bin, 1'b0};
-        2'd1: read_address = {bin, 1'b1};
-        2'd2: read_address = (bin == 7'd0) ? 8'd0 : {bin, 1'b0} - 8'd1;
-        default: read_address = (bin == 7'd127) ? 8'd255 : {bin, 1'b0} + 8'd2;
+        2'd0: read_address = (read_bin == 7'd0) ? 8'd0 : {read_bin, 1'b0} - 8'd1;
+        2'd1: read_address = {read_bin, 1'b0};
+        2'd2: read_address = {read_bin, 1'b1};
+        default: read_address = (read_bin == 7'd127) ? 8'd255 : {read_bin, 1'b0} + 8'd2;
         endcase
     end
 
@@ -250,28 +254,35 @@ module kgde_top_fit (
             issued   <= 3'd0;
             returned <= 3'd0;
         end else begin
+            if (read_return) begin
+                returned <= returned + 3'd1;
+            end
             case (phase)
             IDLE, DONE: begin
                 if (start) begin
                     phase    <= READ;
+                    count    <= 5'd0;
                     port     <= start_port;
                     bin      <= start_bin;
-                    issued   <= 3'd0;
+                    issued   <= {2'd0, read_accept};
                     returned <= 3'd0;
                 end else begin
                     phase <= IDLE;
                 end
             end
+            // Square from a fixed cycle, 7 cycles into READ
+            // A port's store takes at most CORRELATORS (3) estimate writes during the reads,
+            // each of which holds one read back a cycle. The first sum is then complete when
+            // the squares start, and the later sums before the squarer reaches them, so
+            // tap_wr keeps its cycle.
             READ: begin
+                count <= count + 5'd1;
                 if (read && read_accept) begin
                     issued <= issued + 3'd1;
                 end
-                if (read_return) begin
-                    returned <= returned + 3'd1;
-                    if (returned == 3'd3) begin
-                        phase <= SQUARE;
-                        count <= 5'd0;
-                    end
+                if (count == 5'd6) begin
+                    phase <= SQUARE;
+                    count <= 5'd0;
                 end
             end
             SQUARE: begin
@@ -314,7 +325,7 @@ module kgde_top_fit (
         end
     end
 
-    // Add neighbouring points
+    // Add neighbouring points as they return, into READ and SQUARE
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_i[0] <= 17'd0;
@@ -323,23 +334,23 @@ module kgde_top_fit (
             sum_q[0] <= 17'd0;
             sum_q[1] <= 17'd0;
             sum_q[2] <= 17'd0;
-        end else if (phase == READ && read_return) begin
+        end else if (read_return) begin
             case (returned[1:0])
             2'd0: begin
                 sum_i[0] <= word_i;
                 sum_q[0] <= word_q;
+            end
+            2'd1: begin
+                sum_i[0] <= sum_i[0] + word_i;
+                sum_q[0] <= sum_q[0] + word_q;
                 sum_i[1] <= word_i;
                 sum_q[1] <= word_q;
             end
-            2'd1: begin
+            2'd2: begin
                 sum_i[1] <= sum_i[1] + word_i;
                 sum_q[1] <= sum_q[1] + word_q;
                 sum_i[2] <= word_i;
                 sum_q[2] <= word_q;
-            end
-            2'd2: begin
-                sum_i[0] <= sum_i[0] + word_i;
-                sum_q[0] <= sum_q[0] + word_q;
             end
             default: begin
                 sum_i[2] <= sum_i[2] + word_i;

@@ -129,3 +129,12 @@ reason = "held while its handshake is in flight and taken on the synchronized to
 scheme = "qualified"
 from = ["read_address[*]_reg"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
+
+# Runs beyond the twelve that design.json can hold. They count for coverage and
+# mutants, not for the bench check or at a release.
+[[extra_bench]]
+top = "kgde_tb"
+files = ["tb/kgde_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=fit_slot"]

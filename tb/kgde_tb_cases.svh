@@ -872,6 +872,7 @@ task automatic case_ring();
 endtask
 
 `include "kgde_tb_edges.svh"
+`include "kgde_tb_fit.svh"
 
 task automatic run_case(string name);
   case (name)
@@ -887,6 +888,7 @@ task automatic run_case(string name);
     "taps": case_taps();
     "reset_min": case_reset_min();
     "ring_edges": case_ring_edges();
+    "fit_slot": case_fit_slot();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

@@ -84,12 +84,13 @@ commit a583f4b with an empty home folder passed every step in 13 minutes
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks of both levels, the partition through detailed placement with its guards, `signoff run --early` on both levels, the floorplan and scan check and the guards' self-test, and the proof of the fit queue's holding slot |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks of both levels, the partition through detailed placement with its guards, `signoff run --early` on both levels, the floorplan and scan check and the guards' self-test, the proof of the fit queue's holding slot, and the testbench at `CORRELATORS` = 3 |
 | `make gds abstract_final LEVEL=kgde_eq` | the partition from synthesis to GDS, with its routed abstract (LEF, and Liberty at slow, typical and fast, each from a session of its own) |
 | `make gds LEVEL=kgde_top` | the top to GDS on the partition's routed views, which it builds first (`BLOCK_REBUILD=no` takes them as they are) |
 | `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks, the stricter antenna deck on both levels and the hand-off; every step's verdict goes to `build/signoff_full/verdicts.txt` |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF with antenna figures, Liberty at three corners, netlists, SPEF at three corners, flat SDCs of each mode (the partition's in both budget sets) read back from the folder alone, the flat timing and flat IR reports, with a manifest; `HANDOFF_BUILD=no` packs the views as built, and `make handoff_selftest` shows it fails on spoiled views |
 | `make antenna_strict LEVEL=...` | the stricter copy of the kit's antenna deck, built at run time, on the level's GDS; fails on any marker or on a deck that did not reach its last rule |
+| `make bench_correlators3` | builds the testbench against a copy of the RTL with `CORRELATORS` = 3 in `build/bench_correlators3` and runs the cases that depend on several correlators a dwell, failing on any miss |
 | `make held_proof` | k-induction proof that the fit queue's holding slot is never set at `CORRELATORS` = 1, and the same proof failing on a spoiled copy |
 | `make check LEVEL=...` | the floorplan and scan check on a placed or routed level |
 | `make scan_shift LEVEL=...` | traces every scan chain of the final netlist and shifts patterns through each in Icarus |
