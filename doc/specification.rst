@@ -335,7 +335,9 @@ dwell it:
 3. raises ``pref_start`` to each port taking part, restarts the oscillators
    at phase zero, and sends the pilot with ``pilot_on`` high for those ports;
 4. waits for one estimate from each correlator of each such port, or for the
-   timeout (``SWEEP_CFG.timeout`` x 128 cycles from ``pref_start``).
+   timeout (``SWEEP_CFG.timeout`` x 128 cycles from ``pref_start``). A new
+   timeout applies to the running dwell, and one that has already passed
+   ends it.
 
 An estimate without ``est_error`` is written to the port's store at
 ``2 b + p``. The ports whose estimate carried ``est_error`` repeat the dwell

@@ -179,7 +179,7 @@ module kgde_top_sweep (
         .gated_clk   (gated_clk)
     );
 
-    wire timer_expired = (timer_frame == timeout_frames);
+    wire timer_expired = (timer_frame >= timeout_frames);
     wire queue_blocked = |(queue_full & dwell_ports);
     wire last_load     = ({1'b0, load_index} + 3'd1 >= {1'b0, bin_count});
 

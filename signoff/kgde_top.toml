@@ -137,4 +137,4 @@ top = "kgde_tb"
 files = ["tb/kgde_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=fit_slot"]
+plusargs = ["+test=fit_slot", "+test=timeout_lowered"]

@@ -873,6 +873,7 @@ endtask
 
 `include "kgde_tb_edges.svh"
 `include "kgde_tb_fit.svh"
+`include "kgde_tb_timeout.svh"
 
 task automatic run_case(string name);
   case (name)
@@ -889,6 +890,7 @@ task automatic run_case(string name);
     "reset_min": case_reset_min();
     "ring_edges": case_ring_edges();
     "fit_slot": case_fit_slot();
+    "timeout_lowered": case_timeout_lowered();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

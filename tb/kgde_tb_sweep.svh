@@ -66,6 +66,8 @@ int           dwell_j = 0;
 int           dwell_parity = 0;
 int           dwell_tones = 0;
 int           dwell_timeout = 0;
+int           dwell_frames = 0;
+bit           dwell_timeout_moved = 1'b0;
 int           dwell_end = 0;
 bit [3:0]     dwell_mask = '0;
 bit [3:0]     dwell_fell = '0;
@@ -514,6 +516,8 @@ function automatic void dwell_rise(int m, bit [3:0] enables);
     end
   end
   dwell_timeout = m - 2 + 128 * cfg_timeout(m);
+  dwell_frames = cfg_timeout(m);
+  dwell_timeout_moved = 1'b0;
   dwells_seen++;
   if (dwells_seen <= 3 || dwells_seen % 32 == 0)
     $display("[%0t] cycle %0d: dwell %0d (sweep %0d) ports %b", $time, m, dwell_j, sweep.completed, enables);
@@ -580,7 +584,7 @@ function automatic void dwell_fall(int p, int m);
     dwell_end = m;
 
     // Keep the timeout to one offset from its nominal cycle
-    if (dwell_aborted) begin
+    if (dwell_aborted && !dwell_timeout_moved) begin
       int offset = m - (dwell_timeout + 2);
       if (timeout_offset_set && offset != timeout_offset)
         fail($sformatf("cycle %0d: dwell %0d timed out %0d cycles after its nominal end, earlier timeouts %0d",
@@ -623,7 +627,22 @@ endfunction
 function automatic void dwell_watch(int m);
   int t_all = -1;
   bit all_done = 1'b1;
+  logic [4:0][31:0] cur, prev;
+  bit unsure;
+  int frames;
   if (!dwell_open) return;
+
+  // Follow a timeout written during the dwell
+  // The new timeout counts from the dwell's start, and one already passed ends the dwell once
+  // the write has loaded, so the end moves on with the load's window.
+  cfg_lookup(m, cur, prev, unsure);
+  frames = (cur[4][15:8] == 0) ? 1 : int'(cur[4][15:8]);
+  if (frames != dwell_frames) begin
+    int live = dwell_c0 - 2 + 128 * frames;
+    dwell_timeout = (live > m) ? live : m;
+    dwell_timeout_moved = 1'b1;
+    if (!unsure) dwell_frames = frames;
+  end
   if (m > dwell_timeout + 48)
     fail($sformatf("cycle %0d: dwell %0d from cycle %0d still open past its timeout at %0d (pilot_on %b)",
                    m, dwell_j, dwell_c0, dwell_timeout, log_pilot_on[m & LOG_MASK]));
