@@ -129,3 +129,4 @@ reason = "held while its handshake is in flight and taken on the synchronized to
 scheme = "qualified"
 from = ["read_address[*]_reg"]
 reason = "held while its handshake is in flight and taken on the synchronized toggle"
+

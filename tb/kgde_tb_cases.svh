@@ -874,6 +874,8 @@ endtask
 `include "kgde_tb_edges.svh"
 `include "kgde_tb_held.svh"
 `include "kgde_tb_disable.svh"
+`include "kgde_tb_fit.svh"
+`include "kgde_tb_timeout.svh"
 
 task automatic run_case(string name);
   case (name)
@@ -881,16 +883,18 @@ task automatic run_case(string name);
     "idle": case_idle();
     "reset": case_reset();
     "reset_cdc": case_reset_cdc();
-    "fairness": case_fairness();
+    "fairness": begin case_fairness(); case_fit_slot(); end
     "frames": case_frames();
-    "faults": case_faults();
-    "review": case_review();
+    "faults": begin case_faults(); case_disable(); end
+    "review": begin case_review(); case_timeout_lowered(); end
     "ring": case_ring();
     "taps": case_taps();
     "reset_min": begin case_reset_min(); case_ring_reset_held(); end
     "ring_reset_held": case_ring_reset_held();
     "ring_edges": case_ring_edges();
     "disable": case_disable();
+    "fit_slot": case_fit_slot();
+    "timeout_lowered": case_timeout_lowered();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

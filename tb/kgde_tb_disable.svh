@@ -6,7 +6,7 @@ task automatic case_disable();
   int c0;
   int delay = 24;
   load_loop("loop_workload.hex");
-  watchdog_cycles = 40000;
+  watchdog_cycles = cyc + 40000;
   start_up();
   set_port(1, 1, 0, 0, 2, delay);
   set_sweep(1, 12, 4);
