@@ -8,7 +8,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "kgde_tb", "files": ["tb/kgde_tb.sv"], "inc": ["tb"], "data": ["tests/cases"],
-            "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=idle", "+test=reset", "+test=reset_cdc", "+test=fairness", "+test=frames", "+test=faults", "+test=review", "+test=ring",
+            "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=idle", "+test=reset", "+test=reset_cdc", "+test=fairness", "+test=frames", "+test=disable", "+test=review", "+test=ring",
                          "+test=taps", "+test=reset_min", "+test=ring_edges +max_fail=8"]},
   "spec": "doc/specification.rst",
   "model": "model/kgde_model.py",

@@ -614,7 +614,7 @@ task automatic case_faults();
   int          timeout = 12;
   logic [31:0] v;
   load_loop("loop_workload.hex");
-  watchdog_cycles = 60000;
+  watchdog_cycles = cyc + 60000;
   start_up();
   for (int p = 0; p < NPORT; p++) set_port(p, 1, 0, 0, 1, 24);
   set_sweep(1, timeout, 4);
@@ -885,14 +885,14 @@ task automatic run_case(string name);
     "reset_cdc": case_reset_cdc();
     "fairness": begin case_fairness(); case_fit_slot(); end
     "frames": case_frames();
-    "faults": begin case_faults(); case_disable(); end
+    "faults": case_faults();
     "review": begin case_review(); case_timeout_lowered(); end
     "ring": case_ring();
     "taps": case_taps();
     "reset_min": begin case_reset_min(); case_ring_reset_held(); end
     "ring_reset_held": case_ring_reset_held();
     "ring_edges": case_ring_edges();
-    "disable": case_disable();
+    "disable": begin case_disable(); case_faults(); end
     "fit_slot": case_fit_slot();
     "timeout_lowered": case_timeout_lowered();
     default: fail($sformatf("unknown test %s", name));

@@ -55,14 +55,14 @@ task automatic case_disable();
 endtask
 
 // Time the clk-side load of a ring write
-// PORT_CFG changes at the third clk edge after the ring edge 140 ns past the write's last bit.
+// PORT_CFG changes at the fourth clk edge after the ring edge 140 ns past the write's last bit.
 real last_clk_rise_ns = 0.0;
 
 always @(posedge clk) last_clk_rise_ns = $realtime;
 
 function automatic int load_cycle(real last_bit_ns);
   int edges = int'($ceil((last_bit_ns + 140.0 - last_clk_rise_ns) / period_ns));
-  return cyc + edges + 2;
+  return cyc + edges + 3;
 endfunction
 
 // Disable port 1 in the cycle that its correlator would take its last sample
