@@ -73,10 +73,18 @@ export SUPPLY_PIN_LAYER := TopMetal1
 export SCAN_DOMAINS := clk:0-5
 export CASE_PORTS := scan_en scan_mode
 
-# Clock tree: no extra arguments. The -balance_levels that stood here is
-# obsolete in this tree builder (CTS-0132) and changed nothing
-# (runs/port_clock_trace.rst).
-export CTS_ARGUMENTS :=
+# Clock tree of sg13g2_buf_8. Given no buffer list, the builder put
+# sg13g2_buf_16 in 531 of the partition's 673 clock cells, and the free
+# tree and delay chain of the 131 ungated registers, 75 and 29 of them,
+# switch through the idle window: about 2.5 mW a partition, half the top's
+# idle power (runs/release_10.rst). On that run's placed partition a tree
+# of sg13g2_buf_8 took the free tree's and delay chain's power from 3.21
+# to 1.97 mW at full clock activity, and the gated tree's from 9.40 to
+# 5.79 mW, with the port registers 0.217 ns off the mean at slow against
+# 0.261 (runs/release_10.rst, Idle power). The -balance_levels that stood
+# here before is obsolete in this tree builder (CTS-0132) and changed
+# nothing (runs/port_clock_trace.rst).
+export CTS_ARGUMENTS := -buf_list sg13g2_buf_8
 # Tree buffers in the band of rows that keeps their wires off upright runs
 # over the SRAM column, a move costing 0.1 um of wire per um
 # (flow/scripts/clock_detour.tcl, runs/port_clock_trace.rst)
@@ -96,4 +104,8 @@ export SRAM_READ_BUFFER := sg13g2_buf_4
 # inside the limits, as at the top, left another such pin at 0.61 ns and
 # cost 0.14 ns of setup.
 export ECO_MACRO_PIN_SLEW := 0.55
+# Repair slew 10% inside the limit on the routed wires: with the tree of
+# sg13g2_buf_8, two pins that repair had met by the estimates stood at
+# 0.778 ns against 0.75 through four rounds (runs/eq_route_6.rst)
+export ECO_SLEW_MARGIN := 10
 export ECO_MACRO_PIN_BUFFER := sg13g2_buf_4

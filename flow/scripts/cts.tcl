@@ -50,6 +50,12 @@ if {[info exists ::env(CTS_DETOUR_MOVE_COST)]} {
         detailed_placement
         check_placement -verbose
         global_connect
+
+        # Regroup once more: a leaf buffer pulled to its registers can land
+        # beside a register that another leaf still drives from 540 um away
+        # (in_tap_data[14]_reg, 0.49 ns off the mean at final in
+        # runs/eq_route_6.rst and runs/eq_route_7.rst)
+        ::clock_detour::regroup $::env(CTS_REGROUP_GAIN) $::env(CTS_CLUSTER_SIZE)
     }
     lassign [::clock_detour::excess] count length
     puts [format "clock detour: after legalizing, %d clock nets run %.0f um round the macros" $count $length]
