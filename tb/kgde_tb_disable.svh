@@ -68,30 +68,39 @@ endfunction
 // Disable port 1 in the cycle that its correlator would take its last sample
 // A sample driven two cycles before the load meets the partition's registered disable, so it is
 // not taken and the dwell times out with no estimate and drops the port.
-int disable_sample_lead = 2;
+localparam int DISABLE_SAMPLE_LEAD = 2;
 
 task automatic disable_at_last_sample(int delay);
   int          c0, b, k, load, resume;
   real         first_bit_ns;
   logic [31:0] v;
+
+  // Wait for one sample left in a dwell
   wait_rise_with(1, c0);
   clk_wait(LAG + 2);
   b = dwell_bin[0];
   k = cor_point[1][0];
   while (!(cor_accumulating[1][0] && cor_samples[1][0] == (1 << cor_dwell[1][0]) - 1)) @(negedge clk);
+
+  // Hold the sample back and disable the port
+  // The model is told here that the dwell gives no estimate, since it does not follow enables.
   traffic_on_port[1] = 1'b0;
   for (int i = 0; i < NCOR; i++) cor_armed[1][i] = 1'b0;
   fork
     set_port(1, 0, 0, 0, 2, delay);
   join_none
+
+  // Send the sample so that it meets the disable
   wait (ring_bit == 1);
   first_bit_ns = $realtime;
   @(posedge clk);
   load = load_cycle(first_bit_ns + 47 * 40.0);
-  resume = load - disable_sample_lead - (b - traffic_bin[1] + 128) % 128;
+  resume = load - DISABLE_SAMPLE_LEAD - (b - traffic_bin[1] + 128) % 128;
   while (cyc < resume) @(posedge clk);
   traffic_on_port[1] = 1'b1;
   $display("[%0t] cycle %0d: port 1 disabled in cycle %0d with the last sample of bin %0d", $time, cyc, load, b);
+
+  // Check the timeout and the store
   wait_fall();
   clk_wait(LAG + 40);
   ring_read('h009, v);
