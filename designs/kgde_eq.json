@@ -7,7 +7,7 @@
   "bench": {"top": "kgde_tb",
             "files": ["rtl/kgde_reset_sync.v", "rtl/kgde_sram_1p.v", "rtl/kgde_top*.v", "tb/kgde_tb.sv"],
             "inc": ["tb", "rtl"], "data": ["tests/cases"], "timescale": "1ns/1ps",
-            "instance": "dut.u_eq0", "plusargs": ["+test=workload", "+test=idle", "+test=reset", "+test=reset_cdc", "+test=fairness", "+test=frames", "+test=faults", "+test=review", "+test=ring",
+            "instance": "dut.u_eq0", "plusargs": ["+test=workload", "+test=idle", "+test=reset", "+test=reset_cdc", "+test=fairness", "+test=frames", "+test=disable", "+test=review", "+test=ring",
                          "+test=taps", "+test=reset_min", "+test=ring_edges +max_fail=8"]},
   "spec": "doc/specification.rst",
   "model": "model/kgde_model.py",
