@@ -407,12 +407,11 @@ Fit engine
 
 Bin b of port p is queued once its own points and point (b + 1, 0) have been
 written in the current sweep (bin 127 needs only its own points). A bin is
-queued at most once a sweep. Each port
-has a queue of 4 bins. A fit starts at most every 64 cycles, and a
-round-robin arbiter, whose pointer moves to the port after the granted one,
-picks the port. After reset the pointer is at port 0. A port with a queued
-bin is therefore served within four
-fits. The fit reads P0 = (b, 0), P1 = (b, 1), L = (b - 1, 1) and U = (b + 1, 0)
+queued at most once a sweep. Each port has a queue of 4 bins. A fit starts
+at most every 64 cycles, and a round-robin arbiter, whose pointer moves to
+the port after the granted one, picks the port. After reset the pointer is
+at port 0. A port with a queued bin is therefore served within four fits.
+The fit reads P0 = (b, 0), P1 = (b, 1), L = (b - 1, 1) and U = (b + 1, 0)
 from the port's store, with P0 standing in for L at bin 0 and P1 for U at bin
 127. It then computes, in integers:
 
