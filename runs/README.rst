@@ -361,3 +361,12 @@ named in the first column.
      - 0
      - clean (sign-off antenna)
      - 326,559
+   * - ``eq_route_7.rst``
+     - partition
+     - development partition of 9f78c95 (tree of ``sg13g2_buf_8``, second regroup after the leaf pull, ECO slew margin 10%): two ECO rounds; sign-off FAIL on moved figures only (power 52.6 mW against 59.1); port register 0.219 ns off the mean at final
+     - +0.049
+     - 0.000
+     - +0.051 (fast)
+     - 0
+     - clean (sign-off drc and antenna)
+     - 327,383
