@@ -202,7 +202,7 @@ selftest_sim: $(SIM_HOME)/models/sg13g2_stdcell.v
 # The bench is built against a copy of the RTL whose sizing define is set to 3, and runs
 # the cases that depend on several correlators a dwell.
 BENCH3_OUT := build/bench_correlators3
-BENCH3_RUNS := fit_slot workload fairness frames faults review
+BENCH3_RUNS := fit_slot workload fairness frames disable review
 BENCH3_JOBS := 3
 BENCH3_TIMEOUT := 300
 BENCH3_SRAM := $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \

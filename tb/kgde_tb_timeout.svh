@@ -5,7 +5,7 @@
 task automatic lower_timeout(int start_frames, int new_frames, int after);
   int       c0;
   int       written;
-  logic [31:0] v;
+  int       drops = port_drops;
   wait_rise_with(0, c0);
   traffic_on_port[0] = 1'b0;
   clk_wait(after);
@@ -27,10 +27,13 @@ task automatic lower_timeout(int start_frames, int new_frames, int after);
     fail($sformatf("dwell from cycle %0d ended %0d cycles after a timeout already passed was written", c0,
                    cyc - written));
 
+  // Check the drop in the sweep model
+  // PORT_STS is not read here: with the only port dropped, the rest of the sweep runs at two cycles
+  // a dwell, and at CORRELATORS = 3 the next sweep clears the bit before a ring read returns.
+  for (int i = 0; i < 4000 && port_drops == drops; i++) @(negedge clk);
+  if (port_drops == drops) fail($sformatf("port 0 not dropped after its dwell from cycle %0d timed out", c0));
+
   // Restore traffic and the timeout
-  while (ring_busy) @(negedge clk);
-  ring_read('h008, v);
-  if (!v[2]) fail($sformatf("port 0 not dropped after its dwell timed out: PORT_STS %08h", v));
   traffic_on_port[0] = 1'b1;
   set_sweep(1, start_frames, 4);
 endtask
