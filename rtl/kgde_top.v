@@ -530,7 +530,7 @@ module kgde_top (
         .ring_clk       (ring_clk),
         .ring_rst_n     (rst_ring_n),
         .link_rst_n     (link_ring_n),
-        .sample_rst_n   (rst_n),
+        .sample_rst_n   (rst_clk_n),
         .ring_in        (ring_in),
         .ring_frame_in  (ring_frame_in),
         .ring_out       (ring_out),
