@@ -179,6 +179,41 @@ port registers stood within 0.231 ns of the mean through detailed routing
 (0.818 ns at global route before), and setup at global route was -0.246 ns
 against -0.692 ns.
 
+**Function.** Five faults of the 1.0 RTL are mended, each with a
+testbench case that fails on the 1.0 RTL and passes after the mend:
+
+* Clearing ``PORT_CFG.enable`` now ends the partition's armed dwells and
+  unloads its correlators, as ``pref_abort`` does. Before, a disabled
+  partition ignored the abort, and its still-armed correlator could later
+  store another point's measurement (31387db, ``+test=disable``).
+* After a ring reset that ends while ``rst_n`` still holds the sample
+  domain, the ring node acts on frames again within 16 ``ring_clk``
+  cycles: a read returns 0, and a write is loaded by the reload when
+  ``rst_n`` ends (6c8b7ed and d215846, ``ring_reset_held``, in the
+  ``reset_min`` run).
+* The load, the read reply and the copy between the two domains are each
+  registered a cycle before the data are taken, so a reset that clears
+  the handshake flops at slightly different instants can cancel a
+  transfer but never start one (6c8b7ed, ``make reset_skew``, 54 trials
+  with reset skew at the handshake flops).
+* The fit engine reads its four points in an order that absorbs up to
+  three estimate writes to the same store, so ``tap_wr`` stays 62 cycles
+  after ``fit_start`` and a waiting bin is granted 64 cycles after the last
+  at ``CORRELATORS`` = 3 too (be9914d, ``fit_slot``, run by ``make
+  bench_correlators3``).
+* A ``SWEEP_CFG.timeout`` lowered below the time that a dwell has run ends
+  the dwell at once (e237b4d, ``timeout_lowered``, in the ``review``
+  run).
+
+**Partition clock tree of sg13g2_buf_8.** The builder's tree of
+``sg13g2_buf_16`` put half of candidate run 10's idle power into the
+partitions' free trees. The partition's tree now uses ``sg13g2_buf_8``
+(``CTS_ARGUMENTS``), registers are regrouped once more after the leaf
+buffers are pulled to their registers, and the ECO repairs slew 10%
+inside the limit (9f78c95, ``runs/eq_route_7.rst``). At the tree stage the
+free tree and delay chain take 1.96 mW a partition at full clock
+activity, against 3.21 mW in run 10.
+
 **Top clock tree.** Run 4's ECO buffered a register 1,312 um from its leaf
 buffer on ``clknet_3_4_2_clk_regs``, and that buffer's input broke the
 antenna rule (``runs/top_clock_pins.rst``). The tree now splits leaf wires
@@ -194,9 +229,10 @@ Compatibility
 =====================  ===================================================
 View                   Change from release 1.0
 =====================  ===================================================
-Ports                  None. The one RTL change (acd4a02) is inside
-                       ``kgde_eq_history``, and ``doc/interface.rst``
-                       changed only in table layout.
+Ports                  None. The partition and the top behave as
+                       ``doc/interface.rst`` now states for a cleared
+                       ``cfg_enable``, a ring reset inside ``rst_n`` and a
+                       timeout written during a dwell (Function, above).
 LEF                    Antenna statements on every signal pin. Pin layers
                        and pitch are unchanged. The die is sized from the
                        synthesized area, so the outline of the 1.1 build
