@@ -90,6 +90,12 @@ from = ["copy_ack_reg", "copy_request_reg", "load_ack_reg", "load_request_reg", 
 reason = "request and acknowledge toggles of the ring handshakes, each into a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.synced_reg"]
+to = ["u_ring.u_sample_reset_sync.stage1_reg"]
+reason = "the sample domain's synchronized reset, a level that the ring node reads through a two-stage synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["read_data[*]_reg"]
 to = ["u_ring.reply[*]_reg"]
