@@ -122,13 +122,12 @@ stricter deck on the GDS. Before 90ab5db the nets that the rounds left at
 the top were wires into partition inputs that the abstract stated as bare
 gates, with inside ratios up to 187.28 (``tap_data[28]``,
 ``runs/top_route_5.rst``), and on the development top of that record
-sign-off's antenna check failed on one of them. In release run 10's
-partition (``runs/release_10.rst``) 138 of the 140 diode inputs state
-their diode, and the bare gates are ``cfg_dwell[3]`` (inside ratio
-62.41), ``tap_data[30]`` (53.02), whose diodes join on Metal3, and
-``clk``. On that run's top every diode round and ECO round left no net
-over the rule, sign-off's antenna check passed and the stricter deck
-found no marker. If your own checker charges a bare-gate partition pin as
+sign-off's antenna check failed on one of them. In release run 11's
+partition (``runs/release_11.rst``) 138 of the 140 diode inputs state
+their diode, and the bare gates are ``cfg_leak[0]`` and ``tap_data[30]``,
+whose diodes join on routing level 4, and ``clk``. On that run's top the
+diode rounds left no net over the rule, sign-off's antenna check passed
+and the stricter deck found no marker. If your own checker charges a bare-gate partition pin as
 the flow does, keep your wire to it within the ratio that the abstract
 leaves, or protect it on your side of the edge.
 
@@ -188,11 +187,12 @@ at global route and at the final stage, and 0.128 ns at fast at final
 (``runs/release_8.rst``). Candidate run 10, ``make signoff`` from a
 clean checkout of 90ab5db, read 0.261, 0.266, 0.156 and 0.255 ns at slow
 at the same four stages, and 0.157, 0.158, 0.087 and 0.135 ns at fast
-(``runs/release_10.rst``); the figure of the release build comes with
-release 1.1. At the top, the partitions' registers stood -0.052, -0.057,
--0.163 and -0.071 ns from the top's mean at slow in that run (``u_eq0``
-to ``u_eq3``), and the top's own port registers within 0.457 ns of its
-mean.
+(``runs/release_10.rst``). Release run 11, with the partition's tree of
+``sg13g2_buf_8``, read 0.209, 0.212, 0.163 and 0.150 ns at slow, and
+0.089 ns at fast at final (``runs/release_11.rst``). At the top, the
+partitions' registers stood -0.108, -0.097, -0.102 and -0.087 ns from the
+top's mean at slow in that run (``u_eq0`` to ``u_eq3``), and the top's own
+port registers within 0.367 ns of its mean.
 
 ``ring_clk`` (25 MHz) is asynchronous to ``clk``. It has a tree of its own
 at the top and does not enter the partitions. In scan shift both clocks run

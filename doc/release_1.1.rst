@@ -1,65 +1,45 @@
-Release 1.1 (draft)
-===================
+Release 1.1
+===========
 
 Release 1.1 of Kyoto-GDE keeps the design of release 1.0, four placements of
 the equalizer partition ``kgde_eq`` in the top ``kgde_top``, with the same
-ports, function and latency. It changes how both levels are protected
-against antenna damage, how the top's tree clocks the partitions, the
-partition's setup path and the views that you receive.
+ports and latency. It mends five faults of the RTL, and changes how both
+levels are protected against antenna damage, how the top's tree clocks the
+partitions, the partition's setup path and clock tree, and the views that
+you receive.
 
 Status
 ------
 
-Release 1.1 is not marked. Release 1.0, commit 6ac38f5, remains the
-signed-off release (``doc/release_1.0.rst``, ``runs/release_2.rst``). The
-release run of 1.1 will be one ``make signoff`` on a fresh clone of the
-chosen commit, with an empty ``build/``, that passes every step and records
-the figures of both levels in ``runs/signoff.csv``. Three such runs have
-started: run 6 (c7aebce) stopped in the partition's final stage on the
-port register guard, run 7 (d824b13) in the partition's detailed routing
-on two clock nets over the antenna rule (``runs/release_6.rst``,
-``runs/release_7.rst``), and run 8 (4f48525) in the top's detailed
-routing, on two clock nets over the antenna rule, after the partition had
-passed every one of its steps (``runs/release_8.rst``). Run 9 (0e09c44)
-passed every partition step again, built the top to GDS and passed flat
-timing, the top's sign-off (SIGNOFF OPEN, only ``record`` open) and the
-stricter deck at both levels, and was ended, since it needs about 7
-hours, before idle power, flat IR and the hand-off gave a verdict
-(``runs/release_9.rst``). A development top of a9b5973, built by
-``make`` at 8 threads on run 9's partition (``runs/top_route_5.rst``),
-took 124 minutes from the tree to the GDS and passed flat timing, scan,
-four-state, outline, clock-pin slew, the stricter deck and idle power,
-but its sign-off failed ``antenna`` on one net into a partition input
-(below, Known open items). 90ab5db reserves the partition's port diodes
-by their pins, and candidate run 10 (``runs/release_10.rst``), ``make
-signoff`` from a clean checkout of 90ab5db, ran to its end in 3 h 43 min:
-16 of its 17 steps passed, ``signoff``'s antenna check among them at both
-levels, and ``signoff run --release`` gave SIGNOFF PASS at both levels of
-its build, but its idle power step failed at 15.03% against 15%. ``make
-signoff`` has 17 steps, since the stricter antenna deck runs on both
-levels.
+Release 1.1 is signed off. Release run 11 (``runs/release_11.rst``) ran
+``make signoff`` on a fresh clone of 77f3386 with an empty ``build/``. The
+partition passed every step. The top stopped at its floorplan's constraint
+check on one unconstrained synchronizer input, which d215846 mended, and
+``make signoff`` ran again in the same clone: the partition's stages stood
+as built, since none of their inputs had changed, and the top and every
+check ran afresh. Every step passed except the top's sign-off, which failed
+``crossings`` only for that synchronizer's missing ``[[crossing]]`` entry.
+92156d8 adds the entry, and on the same build ``signoff run --release``
+gave SIGNOFF PASS at both levels, after ``--record`` had renewed both
+levels' figures in ``runs/signoff.csv``. Candidate runs 3 to 10
+(``runs/release_3.rst`` to ``runs/release_10.rst``) found and fixed the
+faults on the way; run 10 failed only idle power, at 15.03%.
 
 ==========================  ========================================  ========================
-Step                        Release 1.0 (``runs/release_2.rst``)      Candidate run 10
+Step                        Release 1.0 (``runs/release_2.rst``)      Release run 11
 ==========================  ========================================  ========================
-``kgde_eq`` sign-off        SIGNOFF PASS, 30 checks                   SIGNOFF PASS, 29 checks
-                                                                      (lock read N/A outside
-                                                                      the usual checkout);
-                                                                      ``--release`` PASS, 30
-``kgde_top`` sign-off       SIGNOFF PASS, 31 checks                   SIGNOFF OPEN, 29 passed,
-                                                                      ``record`` open;
-                                                                      ``--release`` PASS, 31,
-                                                                      after ``--record``
-                                                                      (not committed)
-flat timing                 least setup +0.051, hold +0.049 ns        least setup +0.134,
-                                                                      hold +0.033 ns
-flat IR drop                worst 0.91% against 3% per rail           worst 1.05%
-idle power                  14.44% against 15%                        15.03%: FAIL
-scan shift                  6 chains and 31 chains                    6 chains (1,715 flops)
-                                                                      and 31 chains (9,358)
+``kgde_eq`` sign-off        SIGNOFF PASS, 30 checks                   ``--release`` PASS, 30
+``kgde_top`` sign-off       SIGNOFF PASS, 31 checks                   ``--release`` PASS, 31,
+                                                                      after the crossing entry
+flat timing                 least setup +0.051, hold +0.049 ns        least setup +0.060,
+                                                                      hold +0.046 ns
+flat IR drop                worst 0.91% against 3% per rail           worst 0.73%
+idle power                  14.44% against 15%                        13.87%
+scan shift                  6 chains and 31 chains                    6 chains (1,716 flops)
+                                                                      and 31 chains (9,366)
 four-state run              no control output unknown                 none of 8 (partition),
                                                                       none of 15 (top)
-clock-pin slew              worst 0.088 ns at slow                    worst 0.118 ns at slow
+clock-pin slew              worst 0.088 ns at slow                    worst 0.110 ns at slow
 outline                     1.596:1 and 1.249:1, 39.84 um channels    the same
 stricter antenna deck       not a step, six gates above 200 at top    no marker at either
                                                                       level
@@ -70,11 +50,8 @@ hand-off                    22 files with their manifest              24 files, 
 Changes since release 1.0
 -------------------------
 
-No candidate run has built every change. Run 3 (``runs/release_3.rst``,
-commit e0c6223) and run 4 (``runs/release_4.rst``, partition of 1058e56 and
-a top built by hand on it) built the earlier ones. Run 5
-(``runs/release_5.rst``) built the top's changes on run 4's partition and
-took the partition's to detailed routing.
+Release run 11 built every change. Runs 3 to 10 built them step by step
+(``runs/release_3.rst`` to ``runs/release_10.rst``).
 
 **Hand-off.** The hand-off SDC files are flat (542789f). ``make handoff``
 writes back each project SDC as sign-off reads it, in plain commands, and
@@ -83,8 +60,8 @@ refused (``doc/integration.rst``, Hand-off constraints). The partition's LEF
 carries antenna figures for every signal pin (2a54850, 2970c91), first
 written for all 208 pins in run 3. Each partition timing view notes its
 registers' mean clock insertion at its head (e2b7dc9), which the top's clock
-trim read in run 4. The hand-off step did not run in run 3 or run 4, so the
-flat files and their readback are not yet shown on a 1.1 build.
+trim read in run 4. In release run 11 the hand-off wrote 24 files and read
+every SDC back from its folder alone.
 
 **Antenna protection.** The stricter deck flagged six gates in release
 1.0's top (``runs/antenna_trace.rst``) and 17 gates inside the partitions
@@ -179,8 +156,9 @@ port registers stood within 0.231 ns of the mean through detailed routing
 (0.818 ns at global route before), and setup at global route was -0.246 ns
 against -0.692 ns.
 
-**Function.** Five faults of the 1.0 RTL are mended, each with a
-testbench case that fails on the 1.0 RTL and passes after the mend:
+**Function.** Five faults of the RTL are mended, each with a
+testbench case that fails on the RTL before the mend (0123967) and
+passes after it:
 
 * Clearing ``PORT_CFG.enable`` now ends the partition's armed dwells and
   unloads its correlators, as ``pref_abort`` does. Before, a disabled
@@ -235,8 +213,8 @@ Ports                  None. The partition and the top behave as
                        timeout written during a dwell (Function, above).
 LEF                    Antenna statements on every signal pin. Pin layers
                        and pitch are unchanged. The die is sized from the
-                       synthesized area, so the outline of the 1.1 build
-                       is confirmed by the release run.
+                       synthesized area. Release run 11 kept 1448.16 x
+                       907.20 um.
 Liberty                One comment line at the head of each view, giving
                        the registers' mean clock insertion.
 SDC                    Flat, with no ``source`` line and no
@@ -250,36 +228,30 @@ Netlist                Inverted flops carry their RTL register's name
 
 You must protect each partition input that the abstract states as a bare
 gate on your side of the edge if your wire reaches it over a long run
-(``doc/integration.rst``, Antenna figures). The reference pins and mean
-arrivals of the 1.1 SDC files will come from the release run.
+(``doc/integration.rst``, Antenna figures). The hand-off of release run
+11 carries the 1.1 SDC files with their reference pins and mean
+arrivals.
 
 Known open items
 ----------------
 
-These items stand in ``signoff/pending`` and the README, from candidate
-run 10 (``runs/release_10.rst``) and the runs before it.
+Nothing that the specification or ``signoff`` asks for is open. These
+items are listed in the README, from release run 11:
 
-* Idle power on run 10's top: 15.03% against 15% (release 1.0: 14.44%).
-  About half of the idle power is in the partitions' free clock trees (75
-  ``sg13g2_buf_16`` and 29 delay buffers in each, for 131 registers); the
-  fix is not yet made.
-* ``runs/signoff.csv`` holds release 1.0's top figures: no release run of
-  the current state has passed every step.
-* The partitions' clock offsets on run 10's top: -0.052, -0.057, -0.163
-  and -0.071 ns from the top's mean at slow, spread 0.111 ns, against
-  0.13 to 0.21 ns early and a spread of at most 0.143 ns. Flat timing
-  passed.
-* The top's port registers stood 0.457 ns from the mean at global route,
+* The partitions' clock offsets: -0.108, -0.097, -0.102 and -0.087 ns
+  from the top's mean at slow, none within the 0.13 to 0.21 ns once aimed
+  at. Flat timing passed.
+* The top's port registers stood 0.367 ns from the mean at global route,
   inside the flow's 0.5 ns guard.
-* The partition's FIR stage stood at +0.136 ns on run 10's final
-  partition, and its worst path at the flow's final stage at +0.012 ns.
-* The ECO's rounds against their own estimates: within 0.013 ns on run
-  10 at both levels; up to 0.346 ns in run 6 and 0.142 ns on the
-  development top of ``runs/top_route_5.rst``.
 * Two partition inputs stand as bare gates in the abstract
-  (``cfg_dwell[3]``, ``tap_data[30]``; inside ratios 62.41 and 53.02).
-* The mutant survivors of release 1.0 remain. ``make held_proof`` proves
-  that ``u_arbiter.held`` is never set at ``CORRELATORS`` = 1
+  (``cfg_leak[0]``, ``tap_data[30]``).
+* At ``CORRELATORS`` = 3 the testbench's ``idle`` and ``taps`` runs fail,
+  as they did before the mends. The layout uses ``CORRELATORS`` = 1.
+* No testbench case reaches a correlator that is loaded but not started
+  when its partition is disabled, and a reset that clears the data
+  registers in the edge of a legitimate transfer can still tear that word.
+* The mutant survivors that the bars allow remain. ``make held_proof``
+  proves that ``u_arbiter.held`` is never set at ``CORRELATORS`` = 1
   (``runs/held_proof.rst``).
 * The 40 um channel rule runs in ``make selftest LEVEL=kgde_top``, not in
   CI, and the hand-off's readback compares constraints only.

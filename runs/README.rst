@@ -370,3 +370,12 @@ named in the first column.
      - 0
      - clean (sign-off drc and antenna)
      - 327,383
+   * - ``release_11.rst``
+     - both
+     - release run of release 1.1: ``make signoff`` of 77f3386 from a clean checkout, then again in the same clone at d215846 after the top's floorplan stopped on an unconstrained synchronizer input; every step passed but the top's sign-off (a missing ``[[crossing]]`` entry, added in 92156d8); ``--release`` SIGNOFF PASS on both levels of its build; idle power 13.87%
+     - partition +0.086; top +0.060
+     - 0.000; 0.000
+     - +0.050 and +0.054 (fast)
+     - 0
+     - clean at both levels (sign-off drc and antenna, stricter deck)
+     - 326,093 and 384,564

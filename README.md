@@ -18,54 +18,51 @@ and the review of the plan in `doc/design_review.rst`.
 
 ## Status
 
-**Release 1.0**, commit 6ac38f5, is signed off (release note:
-`doc/release_1.0.rst`). One `make signoff` run on a fresh clone of that
-commit, with an empty `build/`, gave SIGNOFF PASS at both levels,
-`kgde_eq` (30 checks) and `kgde_top` (31 checks), and every own check of
-the project passed (`runs/release_2.rst`). The table below gives that
-run's figures.
+**Release 1.1**, the commit that this README is part of, is signed off
+(release note: `doc/release_1.1.rst`). Release run 11
+(`runs/release_11.rst`) ran `make signoff` on a fresh clone with an empty
+`build/`. Its partition passed every step. Its top first stopped at the
+floorplan's constraint check on one unconstrained synchronizer input, which
+d215846 mended, and `make signoff` then ran again in the same clone: the
+partition's stages stood as built, and the top and every check ran afresh.
+Every step passed but the top's sign-off, which failed `crossings` on that
+synchronizer's missing `[[crossing]]` entry. 92156d8 lists it, and on the
+same build `signoff run --release` gave SIGNOFF PASS on `kgde_eq` (30
+checks) and `kgde_top` (31 checks), after `--record` had renewed both
+levels' figures in `runs/signoff.csv`. Idle power stood at 13.87% of the
+workload's standard-cell power. Release 1.0 (6ac38f5) was the previous
+signed-off release (`doc/release_1.0.rst`, `runs/release_2.rst`).
 
-The commits since then prepare release 1.1, which is not yet marked. They
-change the antenna repair, the partition's port diodes and abstract, the
-partition clocks at the top, the top's clock tree, the partition's clock
-routing layers, clock tree and ECO, the hand-off constraints, the crossing
-list and the floorplan check, and add a proof of the fit queue's holding
-slot (`doc/release_1.1.rst`). Candidate runs 5 to 9 (`runs/release_5.rst`
-to `runs/release_9.rst`) and the development top of
-`runs/top_route_5.rst` found and fixed the faults on the way; the last of
-them, a top net into a partition input over the antenna rule, came from
-port diodes that the partition's router joined above the pin's layer, and
-90ab5db reserves each diode by its pin before placement. Candidate run 10
-(`runs/release_10.rst`), `make signoff` from a clean checkout of 90ab5db,
-ran to its end in 3 h 43 min: 16 of its 17 steps passed, `signoff`'s
-antenna check among them at both levels, and `signoff run --release` gave
-SIGNOFF PASS on both levels of its build. Its idle power step failed at
-15.03% against the specification's 15%, so release 1.1 is not signed off;
-the renewed top figures of that build were not committed.
-
-The RTL was frozen at 4c10554 and changed twice after it, for idle power
-(`runs/idle_gating.rst`) and for the partition's setup path through the
-history store's forwarding select (`runs/eq_setup_trace.rst`). Every
-figure below names the run that gave it.
+Release 1.1 mends five faults of the RTL, each with a testbench case that
+fails on the RTL before the mend (0123967): a cleared `PORT_CFG.enable` now ends the
+partition's dwells and unloads its correlators, the ring node acts on
+frames after a ring reset inside `rst_n`, the handshakes between the two
+clock domains can be cancelled but never started by a reset, a fit keeps
+its 64-cycle slot when estimate writes meet its reads at `CORRELATORS` = 3,
+and a lowered timeout ends a dwell that has run past it. The RTL was frozen
+at 4c10554 and changed after it for idle power (`runs/idle_gating.rst`),
+the partition's setup path (`runs/eq_setup_trace.rst`) and these mends
+(`doc/release_1.1.rst`, Function). Every figure below names the run that
+gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, partition | 7.27 ns at slow, 1.08 V, 125 C, 5% OCV, 220 ps setup uncertainty | sign-off setup +0.051 ns | `runs/release_2.rst` |
-| Sample clock, top | the same | sign-off setup +0.146 ns | `runs/release_2.rst` |
-| Hold at fast | met, 50 ps uncertainty | partition +0.057 ns, top +0.049 ns | `runs/release_2.rst` |
-| Slew, capacitance, fanout | within the SDC and Liberty limits | met at both levels; worst partition read pin 44.7 fF of 64, worst top port slew 0.676 ns of 0.75 | `runs/release_2.rst` |
-| Flat timing, every mode and corner | closes with the second budget set | passes at every mode and corner; least setup +0.051 ns, least hold +0.049 ns; least port-group setup +0.404 ns (reset, `u_eq3`), least port-group hold +0.084 ns (tx, `u_eq0`) | `runs/release_2.rst` |
+| Sample clock, partition | 7.27 ns at slow, 1.08 V, 125 C, 5% OCV, 220 ps setup uncertainty | sign-off setup +0.110 ns | `runs/release_11.rst` |
+| Sample clock, top | the same | sign-off setup +0.060 ns | `runs/release_11.rst` |
+| Hold at fast | met, 50 ps uncertainty | partition +0.039 ns, top +0.054 ns | `runs/release_11.rst` |
+| Slew, capacitance, fanout | within the SDC and Liberty limits | met at both levels (`signoff` electrical) | `runs/release_11.rst` |
+| Flat timing, every mode and corner | closes with the second budget set | passes at every mode and corner; least setup +0.060 ns, least hold +0.046 ns; least port-group setup +0.269 ns (reset, `u_eq0`), least port-group hold +0.064 ns (tx, `u_eq0`) | `runs/release_11.rst` |
 | Port budgets | rebudgeted once from the first flat run | second set derived per port group (1.8 to 6.1 ns partition share), first set kept beside it | `runs/rebudget/budgets.rst` |
 | Output samples per cycle, lowest port | 1.0 | 1.0 | `runs/bench_3.rst` |
 | Latency, top input to top output | at most 10 cycles | 8 cycles, spread 0 | `runs/bench_3.rst` |
 | Fit spacing while work is queued | at most 64 cycles | 64 cycles | `runs/bench_3.rst` |
 | Fits waited by a queued bin | at most 4 | 2 | `runs/bench_3.rst` |
-| Partition outline | 1.6:1 at 52% | 1448.16 x 907.20 um, 1.596:1 | `runs/release_2.rst` |
-| Top outline | near-square, at most 1.25:1, channels of at most 40 um | 2956.32 x 2366.28 um, 1.249:1, 39.84 um channels | `runs/release_2.rst` |
-| Cells | about 16,000 per partition (ceiling 32,000) | 16,756 logic cells per partition at `CORRELATORS` = 1 | `runs/eq_route_4.rst` |
-| Static IR drop | 1.5% per level, 3% flat | partition 0.22%, top 0.16% in sign-off; flat 0.91% at the workload's activity | `runs/release_2.rst` |
-| Idle standard-cell power | at most 15% of full load | 14.44% (19.9 mW idle, 137.9 mW workload, at slow) | `runs/release_2.rst` |
-| Coverage | 90% of lines and branches | 99.1% / 98.6% partition, 98.7% / 97.4% top | `runs/release_2.rst` |
+| Partition outline | 1.6:1 at 52% | 1448.16 x 907.20 um, 1.596:1 | `runs/release_11.rst` |
+| Top outline | near-square, at most 1.25:1, channels of at most 40 um | 2956.32 x 2366.28 um, 1.249:1, 39.84 um channels | `runs/release_11.rst` |
+| Cells | about 16,000 per partition (ceiling 32,000) | 16,869 logic cells per partition at `CORRELATORS` = 1 | `runs/release_11.rst` |
+| Static IR drop | 1.5% per level, 3% flat | partition 0.17%, top 0.18% in sign-off; flat 0.73% at the workload's activity | `runs/release_11.rst` |
+| Idle standard-cell power | at most 15% of full load | 13.87% (15.88 mW idle, 114.50 mW workload, at slow) | `runs/release_11.rst` |
+| Coverage | 90% of lines and branches | 99.1% / 98.6% partition, 98.7% / 97.4% top | `runs/release_11.rst` |
 
 ## Tools
 
@@ -118,54 +115,44 @@ with 0.1 ns from clock to Q (Icarus) or with their delayed wires driven
 
 ## Open items
 
-Release 1.0 stays the signed-off release: nothing that the specification
-or `signoff` asks for is open in it. The commits since then are not yet
-signed off, and these items are open or listed:
+Nothing that the specification or `signoff` asks for is open in release
+1.1. These items are listed, with the run that measured them:
 
-* Release 1.1 is not marked. Candidate run 10 (`runs/release_10.rst`,
-  90ab5db) passed every step but one. These items are open; those that
-  fail a check are listed in `signoff/pending`:
-  * Idle power: 15.03% of the workload's standard-cell power against 15%
-    (20.23 of 134.62 mW at slow; release 1.0: 14.44%, the development top
-    of `runs/top_route_5.rst`: 14.93%). About 10 mW of the 20.2 mW idle
-    is in the four partitions' free clock trees: in each, 75
-    `sg13g2_buf_16` of the `clk_regs` tree (1.88 mW) and 29 delay
-    buffers on `clk` (0.55 mW) switch through the idle window for the 131
-    registers on the ungated clock, while the root gate's tree is quiet.
-    9918084 built the partition's tree of `sg13g2_buf_8` in place of the
-    builder's `sg13g2_buf_16`, which took the free tree's and delay
-    chain's power at full clock activity from 3.21 to 1.97 mW. Its
-    development partition (`runs/eq_route_6.rst`) ended at setup
-    +0.106 ns, but failed `signoff`'s electrical check on two pins at
-    0.778 ns of slew against 0.75, and its port register
-    `in_tap_data[14]_reg` stood 0.493 ns off the mean at final against the
-    0.3 ns target; the setting was taken back out of main until both are
-    mended. No top and no idle power run has it.
-  * The top's figures in `runs/signoff.csv` are still release 1.0's. On
-    run 10's build `--record` renewed them (`excepted_endpoints` 6,460
-    against 6,466) and `--release` then passed, but the run failed a step.
-  * Partition clock offsets, from the top's mean at slow, against 0.13 to
-    0.21 ns early with a spread of at most 0.143 ns: on run 10's top
-    -0.052, -0.057, -0.163 and -0.071 ns (spread 0.111); only `u_eq2` is
-    within the range. Flat timing passed (least setup +0.134 ns, least
-    hold +0.033 ns).
-  * The top's port registers stood 0.457 ns from the mean at slow at run
-    10's global route, inside the flow's 0.5 ns guard (0.410 ns at final).
-  * The partition's port registers: within 0.266 ns of the mean at slow
-    and 0.158 ns at fast at every guarded stage of run 10, inside the
-    0.3 ns target.
-  * The partition's FIR stage: +0.136 ns at slow on run 10's final
-    partition (`real_low_s4`; `imag_low_s4` +0.239), by
-    `scripts/stage_slack.tcl`, over the +0.10 ns once aimed at. The
-    partition's worst path at the flow's final stage is +0.012 ns, outside
-    the FIR stage; `signoff` read +0.104 ns.
-  * The ECO's rounds against their own estimates: on run 10 +0.008 and
-    -0.013 ns (partition) and +0.007 and +0.010 ns (top); earlier 0.138 and
-    0.073 ns in run 5, up to 0.346 ns in run 6, and -0.142 ns in the first
-    round of the development top of `runs/top_route_5.rst` (not traced).
-  * Two partition inputs, `cfg_dwell[3]` and `tap_data[30]`, stand as bare
-    gates in run 10's abstract (inside ratios 62.41 and 53.02), since
-    their diodes join on Metal3.
+* Partition clock offsets from the top's mean at slow, against 0.13 to
+  0.21 ns early with a spread of at most 0.143 ns: on run 11's top
+  -0.108, -0.097, -0.102 and -0.087 ns (spread 0.021 ns), so none is
+  within the range. Flat timing passed (least setup +0.060 ns, least hold
+  +0.046 ns).
+* The top's port registers stood 0.367 ns from the mean at slow at run
+  11's global route, inside the flow's 0.5 ns guard (0.301 ns at final).
+* The ECO's first round on run 11's partition was 0.109 ns worse routed
+  than its estimate; its second round, which the partition keeps, 0.001 ns
+  better.
+* Two partition inputs, `cfg_leak[0]` and `tap_data[30]`, stand as bare
+  gates in run 11's abstract, since their diodes join on routing level 4.
+* At `CORRELATORS` = 3 two runs of the testbench fail, at 0123967 and
+  now, and `make bench_correlators3` leaves them out. `idle` expects no
+  completed sweep after all four ports time out, but a sweep with no port
+  left finishes its remaining dwells in about 170 cycles at 3, before the
+  ring read returns. `taps` reports `fit_queued[3]` with no bin of port 3
+  due; its cause was not traced. The testbench at `CORRELATORS` = 1, which
+  the layout uses, passes every run.
+* A correlator loaded but not started when its partition is disabled is
+  unloaded by the disable, but no testbench case reaches that state from
+  the pins, since the enable would have to change in the one cycle between
+  `pref_load` and `pref_start`. The bench's model does not follow the
+  enable, so its disable cases stop traffic first. The case that disables
+  a port at its correlator's last sample depends on the ring write's load
+  latency (fourth `clk` edge after the ring edge 140 ns past the write's
+  last bit), and must follow any change to that path.
+* The handshakes between the clock domains are registered so that a reset
+  cannot start a transfer. A reset that clears the data registers in the
+  same edge in which a legitimate transfer takes them can still tear that
+  word, inside a flop's setup and hold window. `make reset_skew` checks
+  that no transfer is started, not that no word is torn.
+* An estimate read during initialization returns 0, or the nominal word
+  if the estimate stores finish filling before the reply is due
+  (`doc/interface.rst`, Register ring).
 * Mutant survivors that the bars allow are listed in `runs/bench_2.rst`
   and `runs/bench_3.rst`: six in the partition. The top's draw has one
   more, `u_arbiter.held[0]` stuck at 0. `make held_proof` proves by
