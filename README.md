@@ -76,8 +76,8 @@ sign the design off. The project writes no copy of its checks.
 
 The test command is `make ci`. `.ci/run` installs what the project's own
 scripts need and calls it on a clean checkout. A run from a clean clone of
-commit a583f4b with an empty home folder passed every step in 13 minutes
-49 seconds on 15 cores, beside other runs.
+commit eb87c47 with an empty home folder passed every step in 10 minutes
+46 seconds on 15 cores.
 
 | Command | What it does |
 |---|---|
